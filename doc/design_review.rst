@@ -1,0 +1,100 @@
+=================================
+Remote Node Server Design Review
+=================================
+
+:RTL state: before RTL freeze
+
+1 Findings
+==========
+
+Before any design work the plan was reviewed against the requirements by
+reviewers who had no part in it. They worked concrete cases through the plan
+and reported only faults that they could show. Findings R1 to R8 come from that
+design review. Findings C1 to C5 come from the second design review, which
+found them by a second reading of the plan. Every finding is fixed in the
+specification.
+
+The findings are listed below with their failing case, severity and fix.
+
+=====  ========  ===========================================  ===========================================
+ID     Severity  Failing case                                 Fix
+=====  ========  ===========================================  ===========================================
+R1     high      Peer 7's lookup for node N hits the entry    An entry closes when beat 0 is loaded. A
+                 on the edge its beat 0 is launched, so its   lookup in that cycle is a miss and
+                 bit is ORed in after the mask was copied     allocates a new entry. One open entry per
+                 and peer 7 never gets a reply.               index, and a repeat gets one reply.
+R2     high      One credited capture register per slice      Per-beat grants from a packet arbiter and
+                 makes a 4-register credit loop, so one       one shared output FIFO. The capture
+                 slice sends 5 beats in 17 cycles (0.29       register is a plain stage.
+                 beats per cycle).
+R3     high      A request enters on the edge that samples    Drain until the top is empty, all credits
+                 ``pwr_off_req``. The sequencer reads a       are back and ``idle`` has read high on 4
+                 stale ``idle`` and resets slice 3, and the   edges. Requests wait for ``serve_enable``.
+                 request is lost or served from an unloaded   The sequencer resets clamped.
+                 SRAM.
+R4     high      The scan-out clamps take ``iso_n``, a        The ``scan_out`` clamps are enabled by
+                 scanned register. Shifting 0011 clamps       ``iso_n`` or ``scan_en``. Shift needs
+                 every slice-to-slice hop every other pair    ``VDDS`` on.
+                 of cycles.
+R5     medium    With ``ring_rst_n`` through a two-flop       ``ring_rst_n`` is a synchronous
+                 synchronizer, the first two shifts after     ``ring_clk`` input with the 5 ns budget.
+                 reset are lost and the map lands two
+                 places off.
+R6     medium    No top counter uses the load credits, so a   Per-slice load credit counters and
+                 load to a busy slice overflows its FIFO, or  4-entry request and load FIFOs, each loop
+                 a one-entry FIFO loads one record in four    written edge by edge.
+                 cycles.
+R7     medium    Delaying only the top registers on slice     Every top ``core_clk`` register is
+                 paths by the slice latency puts the ``rep``  balanced to the slice clock-pin arrival
+                 output registers more than 62 ps from the    plus the published slice latency.
+                 mean, so port-register skew fails.
+R8     medium    Adding 3 mW to the SRAM view's 2.3 mW gives  3 mW per macro in all, 0.7 mW added to
+                 5.3 mW per macro, and the top's IR share     the view's figure. SRAM clocks are never
+                 reads about 2.1% against 1.8%.               gated.
+C1     high      A level ``rep_pending`` is still seen in     ``rep_pending`` is a one-cycle pulse per
+                 the capture register the cycle after a       packet, and the top queues packet lengths
+                 one-beat packet is granted, so the packet    per slice. Latency 11 edges.
+                 is granted twice.
+C2     medium    ``pwr_off_ack`` reads high after reset       ``pwr_off_ack`` resets low and is high
+                 while ``pwr_off_req`` is low, and tells the  only in OFF with ``pwr_off_req`` high.
+                 board that ``VDDS`` may go while the slices
+                 power up.
+C3     high      A request just after a tree load merges      Loads wait for ``serve_enable`` low and
+                 into an entry opened before the load, and    every slice idle. Requests wait for the
+                 the peer gets the old record.                load path to be empty.
+C4     medium    A core reset in mid-packet cuts the packet,  The reply network restarts its framing on
+                 and the receivers take the next packet's     ``rst_n`` and ends the cut packet as
+                 beat 0 as a later beat of the cut one.       aborted (integration rule).
+C5     medium    After a core reset alone the ring reads      The ring-to-core transfer runs without
+                 ``serve_enable`` set, but the core copy is   pause, and the core copy is valid after
+                 0 and requests stay blocked until software   its second capture since the reset.
+                 writes it again.
+=====  ========  ===========================================  ===========================================
+
+2 Coverage
+==========
+
+Every finding is covered by the bench runs, models and sign-off checks listed
+below. The bench runs are those of the top-level testbench, selected with
+``+test=NAME``.
+
+=====  ======================================================================  ============
+ID     Covered by                                                              Status
+=====  ======================================================================  ============
+R1     Murphi pipeline model (``make model``), bench run ``collide``           not yet run
+R2     bench runs ``workload``, ``uncontended`` and ``backpressure``            not yet run
+R3     bench run ``power``, four-state power-cycle simulation on the final     not yet run
+       netlists
+R4     scan shift simulation through all nine chains on the final netlists,    not yet run
+       with patterns that toggle every flop
+R5     bench run ``ring``                                                      not yet run
+R6     bench run ``load``                                                      not yet run
+R7     signoff timing check ``clocks`` on the top, flat timing across both     not yet run
+       levels
+R8     signoff checks ``power`` and ``ir`` on both levels                      not yet run
+C1     bench run ``order``                                                     not yet run
+C2     bench run ``power``                                                     not yet run
+C3     bench runs ``load`` and ``power``                                       not yet run
+C4     bench runs ``order`` and ``resets``                                     not yet run
+C5     bench runs ``order`` and ``resets``                                     not yet run
+=====  ======================================================================  ============
