@@ -14,6 +14,7 @@ package rns_pkg;
   localparam int LOAD_FIFO_DEPTH = 4;
   localparam int OUT_FIFO_DEPTH  = 6;
   localparam int LOAD_WAIT_LIMIT = 16;
+  localparam int SLICE_CHAINS    = 8;
 
   // ---------------------------------------------------------------- widths
   localparam int INDEX_W   = 10;

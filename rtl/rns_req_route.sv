@@ -1,0 +1,169 @@
+// ============================================================================
+// rns_req_route.sv : request ports, slice credits and arbitration
+// ============================================================================
+
+module rns_req_route
+  import rns_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst,
+
+  input  logic                               req0_valid,
+  output logic                               req0_ready,
+  input  logic [REQ_W-1:0]                   req0_data,
+  input  logic                               req1_valid,
+  output logic                               req1_ready,
+  input  logic [REQ_W-1:0]                   req1_data,
+
+  input  logic [CHIP_W-1:0]                  chip_id,
+  input  logic                               serve_enable,
+  input  logic                               copy_valid,
+  input  logic                               run_next,
+  input  logic                               load_quiet,
+
+  input  logic [SLICES-1:0]                  slice_rst,
+  input  logic [SLICES-1:0]                  slice_credit,
+  output logic [SLICES-1:0]                  slice_valid,
+  output logic [SLICES-1:0][SLICE_REQ_W-1:0] slice_data,
+
+  output logic                               foreign_seen,
+  output logic                               quiet
+);
+
+  localparam int PORTS    = 2;
+  localparam int KEEP_W   = PEER_W + POINTER_W;
+  localparam int CREDIT_W = 3;
+
+  // ---------------------------------------------------------------- port skid registers
+  // Only the pointer and peer fields are kept, since the bits above are reserved.
+  logic [PORTS-1:0]                  in_valid;
+  logic [PORTS-1:0][KEEP_W-1:0]      in_data;
+  logic [PORTS-1:0]                  ready_q;
+  logic [PORTS-1:0][1:0]             count_q;
+  logic [PORTS-1:0][1:0]             count_next;
+  logic [PORTS-1:0][KEEP_W-1:0]      head_q;
+  logic [PORTS-1:0][KEEP_W-1:0]      spare_q;
+  logic [PORTS-1:0]                  push;
+  logic [PORTS-1:0]                  pop;
+  logic                              accept;
+
+  assign in_valid   = {req1_valid, req0_valid};
+  assign in_data[0] = req0_data[KEEP_W-1:0];
+  assign in_data[1] = req1_data[KEEP_W-1:0];
+  assign req0_ready = ready_q[0];
+  assign req1_ready = ready_q[1];
+
+  assign accept = run_next & copy_valid & serve_enable & load_quiet;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      push[p]       = in_valid[p] & ready_q[p];
+      count_next[p] = count_q[p] + {1'b0, push[p]} - {1'b0, pop[p]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (pop[p] | (count_q[p] == 2'd0)) begin
+        head_q[p] <= (count_q[p] == 2'd2) ? spare_q[p] : in_data[p];
+      end
+      if (!pop[p] & (count_q[p] == 2'd1)) begin
+        spare_q[p] <= in_data[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_q <= '0;
+      ready_q <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        count_q[p] <= count_next[p];
+        ready_q[p] <= accept & (count_next[p] != 2'd2);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- decode
+  logic [PORTS-1:0]                  head_valid;
+  logic [PORTS-1:0]                  foreign;
+  logic [PORTS-1:0][SLICE_REQ_W-1:0] head_request;
+  logic [PORTS-1:0][SLICES-1:0]      want;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      head_valid[p]   = (count_q[p] != 2'd0);
+      foreign[p]      = head_valid[p] & (head_q[p][REQ_CHIP_LSB +: CHIP_W] != chip_id);
+      head_request[p] = {head_q[p][REQ_PEER_LSB +: PEER_W], head_q[p][REQ_INDEX_LSB +: INDEX_W]};
+      for (int s = 0; s < SLICES; s++) begin
+        want[p][s] = head_valid[p] & !foreign[p] & (head_q[p][REQ_SLICE_LSB +: SLICE_W] == SLICE_W'(s));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- credits and arbitration
+  // turn_q names the port that wins the next collision at each slice.
+  logic [SLICES-1:0][CREDIT_W-1:0]   credit_q;
+  logic [SLICES-1:0]                 credit_back_q;
+  logic [SLICES-1:0]                 credit_free;
+  logic [SLICES-1:0]                 turn_q;
+  logic [SLICES-1:0]                 collide;
+  logic [PORTS-1:0][SLICES-1:0]      go;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      credit_free[s] = !slice_rst[s] & ((credit_q[s] != '0) | credit_back_q[s]);
+      collide[s]     = want[0][s] & want[1][s] & credit_free[s];
+      go[0][s]       = want[0][s] & credit_free[s] & (!want[1][s] | !turn_q[s]);
+      go[1][s]       = want[1][s] & credit_free[s] & (!want[0][s] | turn_q[s]);
+      slice_valid[s] = go[0][s] | go[1][s];
+      slice_data[s]  = go[1][s] ? head_request[1] : head_request[0];
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      pop[p] = foreign[p] | (|go[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_back_q <= '0;
+      turn_q        <= '0;
+    end else begin
+      credit_back_q <= slice_credit;
+      turn_q        <= turn_q ^ collide;
+    end
+  end
+
+  // Credits restart at the FIFO depth whenever the slice is held in reset.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (rst | slice_rst[s]) begin
+        credit_q[s] <= CREDIT_W'(REQ_FIFO_DEPTH);
+      end else begin
+        credit_q[s] <= credit_q[s] + CREDIT_W'(credit_back_q[s]) - CREDIT_W'(slice_valid[s]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- status
+  logic credits_full;
+
+  always_comb begin
+    credits_full = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      credits_full = credits_full & (credit_q[s] == CREDIT_W'(REQ_FIFO_DEPTH));
+    end
+  end
+
+  assign quiet = credits_full & (count_q[0] == 2'd0) & (count_q[1] == 2'd0) & !(|ready_q);
+
+  always_ff @(posedge clk) begin
+    if (rst | !serve_enable) begin
+      foreign_seen <= 1'b0;
+    end else if (|foreign) begin
+      foreign_seen <= 1'b1;
+    end
+  end
+
+endmodule

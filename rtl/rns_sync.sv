@@ -1,0 +1,26 @@
+// ============================================================================
+// rns_sync.sv : two-flop synchronizer
+// ============================================================================
+
+module rns_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage <= '0;
+      q     <= '0;
+    end else begin
+      stage <= d;
+      q     <= stage;
+    end
+  end
+
+endmodule
