@@ -14,6 +14,10 @@ package rns_pkg;
   localparam int LOAD_FIFO_DEPTH = 4;
   localparam int OUT_FIFO_DEPTH  = 6;
   localparam int LOAD_WAIT_LIMIT = 16;
+
+  // Reply slots per slice, set from the first synthesis to come nearest
+  // 24,000 cells a slice (4 to 7 are accepted)
+  localparam int SLICE_REPLY_DEPTH = 5;
   localparam int SLICE_CHAINS    = 8;
 
   // ---------------------------------------------------------------- widths

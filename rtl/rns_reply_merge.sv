@@ -23,8 +23,8 @@ module rns_reply_merge
   output logic                          quiet
 );
 
-  // A slice never offers more packets than its reply buffer holds (6).
-  localparam int QUEUE_DEPTH = 6;
+  // A slice never offers more packets than its reply buffer holds.
+  localparam int QUEUE_DEPTH = SLICE_REPLY_DEPTH;
   localparam int QUEUE_W     = 3;
   localparam int STORE_DEPTH = OUT_FIFO_DEPTH - 1;
   localparam int STORE_W     = 3;

@@ -5,7 +5,7 @@
 module rns_slice
   import rns_pkg::*;
 #(
-  parameter int REPLY_DEPTH = 6
+  parameter int REPLY_DEPTH = SLICE_REPLY_DEPTH
 )
 (
   input  logic                      core_clk,
@@ -72,10 +72,19 @@ module rns_slice
   logic [REPLY_DEPTH-1:0][BANKS-1:0][RECORD_W-1:0] slot_row0;
   logic [REPLY_DEPTH-1:0][BANKS-1:0][RECORD_W-1:0] slot_row1;
 
+  // ---------------------------------------------------------------- reset register
+  // The sequencer's reset reaches every flop of the slice, so it is registered
+  // at the pin to give its buffer tree a whole cycle.
+  logic reset;
+
+  always_ff @(posedge core_clk) begin
+    reset <= rst;
+  end
+
   // ---------------------------------------------------------------- request input
   rns_req_in u_req_in (
     .core_clk   (core_clk),
-    .rst        (rst),
+    .rst        (reset),
     .req_valid  (req_valid),
     .req_data   (req_data),
     .req_credit (req_credit),
@@ -88,7 +97,7 @@ module rns_slice
   // ---------------------------------------------------------------- combining table
   rns_combine u_combine (
     .core_clk      (core_clk),
-    .rst           (rst),
+    .rst           (reset),
     .head_valid    (req_head_valid),
     .head_peer     (req_head_peer),
     .head_index    (req_head_index),
@@ -115,7 +124,7 @@ module rns_slice
     .REPLY_DEPTH (REPLY_DEPTH)
   ) u_bank_arb (
     .core_clk         (core_clk),
-    .rst              (rst),
+    .rst              (reset),
     .entry_waiting    (entry_waiting),
     .entry_index      (entry_index),
     .entry_ahead      (entry_ahead),
@@ -179,7 +188,7 @@ module rns_slice
   // ---------------------------------------------------------------- tree load input
   rns_load_in u_load_in (
     .core_clk    (core_clk),
-    .rst         (rst),
+    .rst         (reset),
     .load_valid  (load_valid),
     .load_index  (load_index),
     .load_data   (load_data),
@@ -211,7 +220,7 @@ module rns_slice
     .REPLY_DEPTH (REPLY_DEPTH)
   ) u_reply_out (
     .core_clk     (core_clk),
-    .rst          (rst),
+    .rst          (reset),
     .cfg_chip     (cfg_chip),
     .cfg_slice    (cfg_slice),
     .offer_valid  (offer_valid),
@@ -235,7 +244,7 @@ module rns_slice
 
   // ---------------------------------------------------------------- idle
   always_ff @(posedge core_clk) begin
-    if (rst) begin
+    if (reset) begin
       idle <= 1'b1;
     end
     else begin
