@@ -2,29 +2,46 @@
 # Makefile : builds, checks and sign-off of the remote node server
 # ============================================================================
 
-SHELL      := /bin/bash
-BUILD      := build
-THREADS    ?= 8
-SIGNOFF    ?= signoff
+SHELL   := /bin/bash
+BUILD   := build
+SIGNOFF ?= signoff
+JOBS    ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: all test bench early model slice-place check-floorplan signoff clean
+.PHONY: all test bench mutants early model clean
+.PHONY: slice-synth slice-floorplan slice-place slice-views check-floorplan
+.PHONY: top-synth top-floorplan top-place
 
 all: test
 
 # ---------------------------------------------------------------- CI
-# The test command of the README: sources, bench, slice placement, early sign-off.
+# The test command: sources, bench and mutants of both levels, the slice
+# through placement with its floorplan check, and early sign-off of both levels.
 test:
 	./.ci/run
 
 # ---------------------------------------------------------------- function
 bench:
-	$(SIGNOFF) run signoff/rns_slice.toml --only lock,design,bench --out $(BUILD)/signoff/bench_slice
-	$(SIGNOFF) run signoff/rns_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_top
+	$(SIGNOFF) run signoff/rns_slice.toml -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_slice
+	$(SIGNOFF) run signoff/rns_top.toml -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_top
 
+mutants:
+	$(SIGNOFF) run signoff/rns_slice.toml -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants_slice
+	$(SIGNOFF) run signoff/rns_top.toml -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants_top
+
+# Murphi models of the combining protocol (Debian package rumur), outside CI
 model:
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/model
+
+# ---------------------------------------------------------------- flow
+slice-synth slice-floorplan slice-place slice-views check-floorplan top-synth top-floorplan top-place:
+	$(MAKE) -C flow $@
+
+# ---------------------------------------------------------------- early sign-off
+early: slice-place top-synth
+	$(SIGNOFF) run signoff/rns_slice.toml -j $(JOBS) --early $(BUILD)/rns_slice/results/asap7/rns_slice/base/3_place.odb
+	$(SIGNOFF) run signoff/rns_top.toml -j $(JOBS) --early $(BUILD)/rns_top/results/asap7/rns_top/base/1_2_yosys.v
 
 clean:
 	rm -rf $(BUILD)/*

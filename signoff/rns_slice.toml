@@ -19,6 +19,17 @@ sdc  = ["constraints/rns_slice.sdc"]
 name = "shift"
 sdc  = ["constraints/rns_slice.sdc"]
 
+# ---------------------------------------------------------------- ports
+# The top owns 70% of the period on every boundary path, so the slice keeps
+# 30% between each pin and its first or last register.
+[[timing.port]]
+name       = ["*"]
+modes      = ["func", "shift"]
+input_pct  = [0, 70]
+output_pct = [0, 70]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 3
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name = "fakeram_256x128"

@@ -24,6 +24,38 @@ sdc  = ["constraints/rns_top.sdc"]
 name = "shift"
 sdc  = ["constraints/rns_top.sdc"]
 
+# ---------------------------------------------------------------- ports
+# Drivers and loads of every port; scan ports take the board's 500 ps in and
+# 625 ps out in the functional modes, and 5 ns in shift like the ring.
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func", "func_off"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name      = ["req0_*", "req1_*", "rep_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.560]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name      = ["load_*", "pwr_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name      = ["scan_*", "ring_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name = "fakeram_256x128"

@@ -1,0 +1,57 @@
+============
+Run Register
+============
+
+Every flow run that decided something is listed below, failed ones too. WNS
+and TNS are setup at SS in ``func`` with 5% OCV and 30 ps uncertainty; before
+the clock tree the clocks are ideal. Hold, overflow and DRC are given once the
+stage that produces them has run. Area is the standard-cell area without the
+banks.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S1
+     - rns_slice
+     - RTL 077715b, flow ec9ff31 (first version)
+     - placement
+     - -57.7
+     - -163,000
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`s1_s2_slice_place`
+   * - S2
+     - rns_slice
+     - RTL 077715b, flow ec9ff31
+     - placement
+     - -10.1
+     - -152
+     - not run
+     - not run
+     - not run
+     - 4,752
+     - :doc:`s1_s2_slice_place`
+   * - T1
+     - rns_top
+     - RTL 077715b, flow ec9ff31
+     - placement (slice abstract from S2)
+     - -198.7
+     - -2,827
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`t1_top_place`
