@@ -16,7 +16,7 @@ module rns_pwr_seq
   input  logic              load_quiet,
   input  logic              reply_quiet,
 
-  output logic              iso_n,
+  output logic [SLICES-1:0] iso_n,
   output logic [SLICES-1:0] slice_rst,
   output logic              slices_up,
   output logic              run_next,
@@ -42,6 +42,7 @@ module rns_pwr_seq
   logic [SLICES-1:0]   idle_q;
   logic [IDLE_W-1:0]   idle_edges_q;
   logic                drained;
+  logic                iso_next;
 
   // ---------------------------------------------------------------- idle capture
   always_ff @(posedge clk) begin
@@ -108,23 +109,37 @@ module rns_pwr_seq
   end
 
   assign run_next = (state_next == RUN);
+  assign iso_next = (state_next == UP_UNCLAMP) | (state_next == RUN) | (state_next == DRAIN);
 
   // ---------------------------------------------------------------- state and outputs
   always_ff @(posedge clk) begin
     if (rst) begin
       state_q     <= OFF;
       count_q     <= '0;
-      iso_n       <= 1'b0;
       slice_rst   <= '1;
       slices_up   <= 1'b0;
       pwr_off_ack <= 1'b0;
     end else begin
       state_q     <= state_next;
       count_q     <= count_next;
-      iso_n       <= (state_next == UP_UNCLAMP) | (state_next == RUN) | (state_next == DRAIN);
       slice_rst   <= {SLICES{(state_next == OFF) | (state_next == UP_HOLD) | (state_next == UP_UNCLAMP)}};
       slices_up   <= run_next;
       pwr_off_ack <= (state_next == OFF) & pwr_off_req;
+    end
+  end
+
+  // ---------------------------------------------------------------- clamp enables
+  // Each slice's clamps get their own copy of the enable register, which
+  // keeps every copy's load to one slice. keep stops synthesis from merging
+  // the copies back into one register.
+  for (genvar s = 0; s < SLICES; s++) begin : g_iso
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        iso_n[s] <= 1'b0;
+      end else begin
+        iso_n[s] <= iso_next;
+      end
     end
   end
 

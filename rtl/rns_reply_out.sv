@@ -67,7 +67,10 @@ module rns_reply_out
   logic [HEADER_W-1:0]                     header;
   logic [RECORD_W-1:0]                     beat_low;
   logic [RECORD_W-1:0]                     beat_high;
-  logic [MASK_W-1:0]                       beat_mask;
+  logic                                    load_ok;
+  logic [PACKET_BEATS-1:0]                 load_beat;
+  logic [BEAT_W-1:0]                       next_data;
+  logic [MASK_W-1:0]                       next_mask;
   logic [REPLY_DEPTH-1:0][CHILDREN-1:0][RECORD_W-1:0]
                                            slot_child;
 
@@ -179,35 +182,42 @@ module rns_reply_out
     end
   end
 
+  // The selects already carry the head's valid bit and the reset, so a beat
+  // that cannot load reads as zero and rep_grant is the only term left to add
+  // at each bit of the output register.
+  assign load_ok   = head_valid & ~rst;
+  assign load_beat = beat & {PACKET_BEATS{load_ok}};
+
   always_comb begin
-    beat_low  = header & {RECORD_W{beat[0]}};
+    beat_low  = header & {RECORD_W{load_beat[0]}};
     beat_high = '0;
     for (int s = 0; s < REPLY_DEPTH; s++) begin
-      beat_high = beat_high | (slot_node[s] & {RECORD_W{head_slot[s] & beat[0]}});
+      beat_high = beat_high | (slot_node[s] & {RECORD_W{head_slot[s] & load_beat[0]}});
       for (int k = 1; k < PACKET_BEATS; k++) begin
-        beat_low  = beat_low | (slot_child[s][2*k-2] & {RECORD_W{head_slot[s] & beat[k]}});
-        beat_high = beat_high | (slot_child[s][2*k-1] & {RECORD_W{head_slot[s] & beat[k]}});
+        beat_low  = beat_low | (slot_child[s][2*k-2] & {RECORD_W{head_slot[s] & load_beat[k]}});
+        beat_high = beat_high | (slot_child[s][2*k-1] & {RECORD_W{head_slot[s] & load_beat[k]}});
       end
     end
   end
 
-  assign beat_mask = beat[0] ? close_mask : packet_mask;
+  assign next_data = {beat_high, beat_low};
+  assign next_mask = (close_mask & {MASK_W{load_beat[0]}}) | (packet_mask & {MASK_W{load_ok & ~beat[0]}});
 
   // ---------------------------------------------------------------- output register
-  // rep_grant loads the register directly, so the beat select above uses
-  // registered state only.
+  // rep_grant loads the register directly and meets the finished beat in one
+  // AND gate per bit. The reset is folded into the selects for that reason.
+  always_ff @(posedge core_clk) begin
+    rep_valid <= rep_grant & load_ok;
+    rep_data  <= next_data & {BEAT_W{rep_grant}};
+    rep_mask  <= next_mask & {MASK_W{rep_grant}};
+  end
+
   always_ff @(posedge core_clk) begin
     if (rst) begin
-      rep_valid   <= 1'b0;
-      rep_data    <= '0;
-      rep_mask    <= '0;
       rep_pending <= 1'b0;
       rep_single  <= 1'b0;
     end
     else begin
-      rep_valid   <= beat_go;
-      rep_data    <= {beat_high, beat_low} & {BEAT_W{beat_go}};
-      rep_mask    <= beat_mask & {MASK_W{beat_go}};
       rep_pending <= offer_valid;
       rep_single  <= offer_valid & offer_single;
     end

@@ -34,94 +34,117 @@ module rns_req_route
   localparam int KEEP_W   = PEER_W + POINTER_W;
   localparam int CREDIT_W = 3;
 
-  // ---------------------------------------------------------------- port skid registers
-  // Only the pointer and peer fields are kept, since the bits above are reserved.
+  // ---------------------------------------------------------------- decode at the port
+  // The chip compare and slice decode are made as a request enters its skid
+  // register, so the path to the slice pins starts at registered targets.
+  // chip_id changes only while serve_enable is 0, so the result is the same as
+  // a compare made later at the head.
   logic [PORTS-1:0]                  in_valid;
-  logic [PORTS-1:0][KEEP_W-1:0]      in_data;
+  logic [PORTS-1:0][KEEP_W-1:0]      in_word;
+  logic [PORTS-1:0][SLICE_REQ_W-1:0] in_request;
+  logic [PORTS-1:0]                  in_foreign;
+  logic [PORTS-1:0][SLICES-1:0]      in_target;
+
+  assign in_valid   = {req1_valid, req0_valid};
+  assign in_word[0] = req0_data[KEEP_W-1:0];
+  assign in_word[1] = req1_data[KEEP_W-1:0];
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      in_request[p] = {in_word[p][REQ_PEER_LSB +: PEER_W], in_word[p][REQ_INDEX_LSB +: INDEX_W]};
+      in_foreign[p] = (in_word[p][REQ_CHIP_LSB +: CHIP_W] != chip_id);
+      for (int s = 0; s < SLICES; s++) begin
+        in_target[p][s] = !in_foreign[p] & (in_word[p][REQ_SLICE_LSB +: SLICE_W] == SLICE_W'(s));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- port skid registers
+  // The head's target and foreign flag are zero while the register is empty.
   logic [PORTS-1:0]                  ready_q;
   logic [PORTS-1:0][1:0]             count_q;
   logic [PORTS-1:0][1:0]             count_next;
-  logic [PORTS-1:0][KEEP_W-1:0]      head_q;
-  logic [PORTS-1:0][KEEP_W-1:0]      spare_q;
+  logic [PORTS-1:0][SLICE_REQ_W-1:0] head_request;
+  logic [PORTS-1:0][SLICES-1:0]      head_target;
+  logic [PORTS-1:0]                  head_foreign;
+  logic [PORTS-1:0][SLICE_REQ_W-1:0] spare_request;
+  logic [PORTS-1:0][SLICES-1:0]      spare_target;
+  logic [PORTS-1:0]                  spare_foreign;
+  logic [PORTS-1:0]                  head_load;
   logic [PORTS-1:0]                  push;
   logic [PORTS-1:0]                  pop;
   logic                              accept;
 
-  assign in_valid   = {req1_valid, req0_valid};
-  assign in_data[0] = req0_data[KEEP_W-1:0];
-  assign in_data[1] = req1_data[KEEP_W-1:0];
   assign req0_ready = ready_q[0];
   assign req1_ready = ready_q[1];
-
-  assign accept = run_next & copy_valid & serve_enable & load_quiet;
+  assign accept     = run_next & copy_valid & serve_enable & load_quiet;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       push[p]       = in_valid[p] & ready_q[p];
       count_next[p] = count_q[p] + {1'b0, push[p]} - {1'b0, pop[p]};
+      head_load[p]  = pop[p] | (count_q[p] == 2'd0);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      if (pop[p] | (count_q[p] == 2'd0)) begin
-        head_q[p] <= (count_q[p] == 2'd2) ? spare_q[p] : in_data[p];
+      if (head_load[p]) begin
+        head_request[p] <= (count_q[p] == 2'd2) ? spare_request[p] : in_request[p];
       end
       if (!pop[p] & (count_q[p] == 2'd1)) begin
-        spare_q[p] <= in_data[p];
+        spare_request[p] <= in_request[p];
+        spare_target[p]  <= in_target[p];
+        spare_foreign[p] <= in_foreign[p];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count_q <= '0;
-      ready_q <= '0;
+      count_q      <= '0;
+      ready_q      <= '0;
+      head_target  <= '0;
+      head_foreign <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         count_q[p] <= count_next[p];
         ready_q[p] <= accept & (count_next[p] != 2'd2);
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------- decode
-  logic [PORTS-1:0]                  head_valid;
-  logic [PORTS-1:0]                  foreign;
-  logic [PORTS-1:0][SLICE_REQ_W-1:0] head_request;
-  logic [PORTS-1:0][SLICES-1:0]      want;
-
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      head_valid[p]   = (count_q[p] != 2'd0);
-      foreign[p]      = head_valid[p] & (head_q[p][REQ_CHIP_LSB +: CHIP_W] != chip_id);
-      head_request[p] = {head_q[p][REQ_PEER_LSB +: PEER_W], head_q[p][REQ_INDEX_LSB +: INDEX_W]};
-      for (int s = 0; s < SLICES; s++) begin
-        want[p][s] = head_valid[p] & !foreign[p] & (head_q[p][REQ_SLICE_LSB +: SLICE_W] == SLICE_W'(s));
+        if (count_next[p] == 2'd0) begin
+          head_target[p]  <= '0;
+          head_foreign[p] <= 1'b0;
+        end else if (head_load[p]) begin
+          head_target[p]  <= (count_q[p] == 2'd2) ? spare_target[p] : in_target[p];
+          head_foreign[p] <= (count_q[p] == 2'd2) ? spare_foreign[p] : in_foreign[p];
+        end
       end
     end
   end
 
   // ---------------------------------------------------------------- credits and arbitration
-  // turn_q names the port that wins the next collision at each slice.
+  // turn_q names the port that wins the next collision at each slice. The
+  // data select leaves out the credit, because the data is only taken with
+  // slice_valid.
   logic [SLICES-1:0][CREDIT_W-1:0]   credit_q;
   logic [SLICES-1:0]                 credit_back_q;
   logic [SLICES-1:0]                 credit_free;
   logic [SLICES-1:0]                 turn_q;
   logic [SLICES-1:0]                 collide;
+  logic [SLICES-1:0]                 take_port1;
   logic [PORTS-1:0][SLICES-1:0]      go;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       credit_free[s] = !slice_rst[s] & ((credit_q[s] != '0) | credit_back_q[s]);
-      collide[s]     = want[0][s] & want[1][s] & credit_free[s];
-      go[0][s]       = want[0][s] & credit_free[s] & (!want[1][s] | !turn_q[s]);
-      go[1][s]       = want[1][s] & credit_free[s] & (!want[0][s] | turn_q[s]);
+      collide[s]     = head_target[0][s] & head_target[1][s] & credit_free[s];
+      go[0][s]       = head_target[0][s] & credit_free[s] & (!head_target[1][s] | !turn_q[s]);
+      go[1][s]       = head_target[1][s] & credit_free[s] & (!head_target[0][s] | turn_q[s]);
+      take_port1[s]  = head_target[1][s] & (!head_target[0][s] | turn_q[s]);
       slice_valid[s] = go[0][s] | go[1][s];
-      slice_data[s]  = go[1][s] ? head_request[1] : head_request[0];
+      slice_data[s]  = take_port1[s] ? head_request[1] : head_request[0];
     end
     for (int p = 0; p < PORTS; p++) begin
-      pop[p] = foreign[p] | (|go[p]);
+      pop[p] = head_foreign[p] | (|go[p]);
     end
   end
 
@@ -161,7 +184,7 @@ module rns_req_route
   always_ff @(posedge clk) begin
     if (rst | !serve_enable) begin
       foreign_seen <= 1'b0;
-    end else if (|foreign) begin
+    end else if (|head_foreign) begin
       foreign_seen <= 1'b1;
     end
   end

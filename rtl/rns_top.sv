@@ -73,7 +73,7 @@ module rns_top
   );
 
   // ---------------------------------------------------------------- power sequencer
-  logic              iso_n;
+  logic [SLICES-1:0] iso_n;
   logic [SLICES-1:0] slice_rst;
   logic              run_next;
   logic              slices_idle;
@@ -220,7 +220,7 @@ module rns_top
   );
 
   rns_clamp u_clamp0 (
-    .iso_n             (iso_n),
+    .iso_n             (iso_n[0]),
     .scan_en           (scan_en),
     .slice_req_credit  (raw_req_credit[0]),
     .slice_load_credit (raw_load_credit[0]),
@@ -268,7 +268,7 @@ module rns_top
   );
 
   rns_clamp u_clamp1 (
-    .iso_n             (iso_n),
+    .iso_n             (iso_n[1]),
     .scan_en           (scan_en),
     .slice_req_credit  (raw_req_credit[1]),
     .slice_load_credit (raw_load_credit[1]),
@@ -316,7 +316,7 @@ module rns_top
   );
 
   rns_clamp u_clamp2 (
-    .iso_n             (iso_n),
+    .iso_n             (iso_n[2]),
     .scan_en           (scan_en),
     .slice_req_credit  (raw_req_credit[2]),
     .slice_load_credit (raw_load_credit[2]),
@@ -364,7 +364,7 @@ module rns_top
   );
 
   rns_clamp u_clamp3 (
-    .iso_n             (iso_n),
+    .iso_n             (iso_n[3]),
     .scan_en           (scan_en),
     .slice_req_credit  (raw_req_credit[3]),
     .slice_load_credit (raw_load_credit[3]),
@@ -412,7 +412,7 @@ module rns_top
   );
 
   rns_clamp u_clamp4 (
-    .iso_n             (iso_n),
+    .iso_n             (iso_n[4]),
     .scan_en           (scan_en),
     .slice_req_credit  (raw_req_credit[4]),
     .slice_load_credit (raw_load_credit[4]),
@@ -460,7 +460,7 @@ module rns_top
   );
 
   rns_clamp u_clamp5 (
-    .iso_n             (iso_n),
+    .iso_n             (iso_n[5]),
     .scan_en           (scan_en),
     .slice_req_credit  (raw_req_credit[5]),
     .slice_load_credit (raw_load_credit[5]),
@@ -508,7 +508,7 @@ module rns_top
   );
 
   rns_clamp u_clamp6 (
-    .iso_n             (iso_n),
+    .iso_n             (iso_n[6]),
     .scan_en           (scan_en),
     .slice_req_credit  (raw_req_credit[6]),
     .slice_load_credit (raw_load_credit[6]),
@@ -556,7 +556,7 @@ module rns_top
   );
 
   rns_clamp u_clamp7 (
-    .iso_n             (iso_n),
+    .iso_n             (iso_n[7]),
     .scan_en           (scan_en),
     .slice_req_credit  (raw_req_credit[7]),
     .slice_load_credit (raw_load_credit[7]),

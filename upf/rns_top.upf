@@ -33,11 +33,10 @@ set_level_shifter LS_SLICE -domain PD_SLICE -applies_to both -no_shift
 # ---------------------------------------------------------------- isolation
 # The library has no isolation cell, so every slice output already passes an
 # AND2 cell written in the RTL (rns_clamp). The strategies name those cells
-# with -instance so that implementation inserts no second clamp.
-set clamp_cells {}
-set scan_ports  {}
-
+# with -instance so that implementation inserts no second clamp. Each slice
+# has its own enable register, u_pwr_seq/iso_n[s], and so its own strategy.
 for {set s 0} {$s < 8} {incr s} {
+  set clamp_cells {}
   foreach pin {req_credit load_credit rep_pending rep_single rep_valid idle} {
     lappend clamp_cells [list u_clamp$s/u_$pin Y]
   }
@@ -47,21 +46,21 @@ for {set s 0} {$s < 8} {incr s} {
   for {set i 0} {$i < 16} {incr i} {
     lappend clamp_cells [list u_clamp$s/g_rep_mask\[$i\]/u_and Y]
   }
-  lappend scan_ports u_slice$s/scan_out
+
+  set_isolation ISO_SLICE$s -domain PD_SLICE \
+    -elements             [list u_slice$s] \
+    -applies_to           outputs \
+    -exclude_elements     [list u_slice$s/scan_out] \
+    -isolation_supply_set SS_TOP \
+    -clamp_value          0 \
+    -isolation_signal     u_pwr_seq/iso_n\[$s\] \
+    -isolation_sense      low \
+    -location             parent \
+    -instance             $clamp_cells
 }
 
-set_isolation ISO_SLICE -domain PD_SLICE \
-  -applies_to           outputs \
-  -exclude_elements     $scan_ports \
-  -isolation_supply_set SS_TOP \
-  -clamp_value          0 \
-  -isolation_signal     u_pwr_seq/iso_n \
-  -isolation_sense      low \
-  -location             parent \
-  -instance             $clamp_cells
-
 # iso_n is a scanned register, so the scan_out clamps of each slice take
-# iso_n | scan_en, formed by the OR2 cell inside its rns_clamp.
+# iso_n[s] | scan_en, formed by the OR2 cell inside its rns_clamp.
 for {set s 0} {$s < 8} {incr s} {
   set scan_cells {}
   for {set i 0} {$i < 8} {incr i} {
