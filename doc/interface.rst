@@ -73,7 +73,7 @@ Port               Dir  Width  Clock      Budget     Reset  Meaning
 
 The slice ports are listed below in header order. Every one is on
 ``core_clk`` with 375 ps inside the slice and 875 ps in the top, except the
-static ones and ``scan_*``. The slice parameter ``REPLY_DEPTH`` is 6 and is
+static ones and ``scan_*``. The slice parameter ``REPLY_DEPTH`` is 5 and is
 never overridden.
 
 ===============  ===  =====  =====  ==============================================
@@ -174,7 +174,9 @@ An entry with no free reply slot             Waits, and keeps merging, until a s
 Packets of several slices ready at once      Whole packets in round-robin order. The order
                                              between slices is free.
 Chip field not equal to ``chip_id``          Accepted and discarded without a reply.
-                                             ``foreign_seen`` is set.
+                                             ``foreign_seen`` is set. The field is
+                                             compared with ``chip_id`` on the edge the
+                                             request is accepted at its port.
 A request for a node with a load pending     Cannot happen. Loads and requests never overlap
                                              (design review C3).
 Reserved bits 63 to 28 of a request          Ignored.
@@ -314,8 +316,9 @@ Reset           Minimum          Clears
 ``ring_rst_n``  1 ``ring_clk``   every ``ring_clk`` register, that is ``sreg``, the
                 cycle            shadows, the transfer register and request, and the
                                  synchronizers of the acknowledge and the status bits
-slice ``rst``   1 ``core_clk``   every slice register. The sequencer holds it for 18
-                cycle            cycles.
+slice ``rst``   1 ``core_clk``   every slice register, one edge after ``rst`` because
+                cycle            the slice registers it at the pin. The sequencer
+                                 holds it for 18 cycles.
 ==============  ===============  ========================================================
 
 ``rst_n`` is asynchronous and enters through a three-flop synchronizer. A low

@@ -216,8 +216,10 @@ Unit                  Instance                Function
 ====================  ======================  =============================================
 
 Each request port has a 2-entry skid register whose ready comes from a
-register. The route compares the chip field with ``chip_id``, decodes the
-slice, and sends each request on that slice's credit. Both ports can send to
+register. The chip field is compared with ``chip_id`` and the slice is decoded
+as the request is written into the skid register, so the path to the slices
+starts from a registered one-hot target. The route sends each request on that
+slice's credit. Both ports can send to
 different slices in the same cycle.
 
 The reply merge captures every slice's outputs after the clamps in a plain
@@ -512,7 +514,9 @@ synchronizer.
 The top, ring, clamps and sequencer are on ``VDD``, which is always on. The
 slices are on ``VDDS``, which the board switches. ``VSS`` is shared. The kit has
 no isolation cell, so every slice output bit passes one AND2 in the top whose
-other input is the always-on ``iso_n``. A clamped output is 0. A slice has 286
+other input is that slice's always-on ``iso_n``. The sequencer keeps one
+``iso_n`` register a slice, all with the same value, so that each drives only
+the 286 clamp gates of its slice. A clamped output is 0. A slice has 286
 output bits (``rep_data`` 256, ``rep_mask`` 16, 6 control bits and ``scan_out``
 8), so the top holds 2,288 clamp cells. The ``scan_out`` clamps are enabled by
 ``iso_n`` or ``scan_en``, because ``iso_n`` is itself a scanned register and
@@ -602,8 +606,8 @@ Item                             Budget
 ===============================  =================================================
 cells                            24,000 per slice, 16,000 in the top, 208,000 in
                                  all (8 x 24,000 + 16,000)
-``REPLY_DEPTH``                  6 planned, 4 to 7 accepted, set after the first
-                                 synthesis to come nearest 24,000 cells per slice
+``REPLY_DEPTH``                  5, chosen from 4 to 7 after the first synthesis
+                                 to come nearest 24,000 cells per slice
 reply throughput                 one beat per cycle, at least 0.98 beats per cycle
                                  measured by the workload run
 SLVT                             at most 25% of the cells at each level
@@ -612,7 +616,10 @@ SLVT                             at most 25% of the cells at each level
 ``REPLY_DEPTH`` moves the slice size most. One slot is 9 x 128 = 1,152 flops,
 about 420 um2 of flops and 500 um2 with its gating and read mux. In the fixed
 core of 18,851 um2, one slot moves the utilization by 500 / 18,851 = 2.7
-points.
+points. The flow's first synthesis gave 27,928 cells a slice at depth 6, of
+which each slot took about 3,400 with its share of the beat mux, and 24,653 at
+depth 5. Depth 5 comes nearest 24,000, so it was chosen, and the placed slice
+then read 52.4% utilization before the clock tree and repair.
 
 12 Changes from the plan
 ========================

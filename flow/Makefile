@@ -21,7 +21,8 @@ TOP        = $(ORFS) -C $(BUILD)/rns_top DESIGN_CONFIG=$(CURDIR)/rns_top/config.
 SLICE_OUT := $(BUILD)/rns_slice/results/asap7/rns_slice/base
 OPENROAD   = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: slice-synth slice-floorplan slice-place slice-views slice-check
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish
+.PHONY: slice-views slice-check slice-report
 .PHONY: top-synth top-floorplan top-place clean-slice clean-top
 
 $(BUILD)/rns_slice $(BUILD)/rns_top $(BUILD)/rns_slice/views:
@@ -31,18 +32,38 @@ $(BUILD)/rns_slice $(BUILD)/rns_top $(BUILD)/rns_slice/views:
 # Slice
 # ============================================================================
 
+# A kept build folder is reused stage by stage while its inputs keep their
+# content, whatever their dates
+STAMPS = python3 $(ROOT)/scripts/stage_stamps.py
+
 slice-synth: | $(BUILD)/rns_slice
+	$(STAMPS) rns_slice restore
 	$(SLICE) synth
+	$(STAMPS) rns_slice save
 	cd $(BUILD)/rns_slice && RNS_ODB=$(SLICE_OUT)/1_synth.odb \
 	  RNS_REPORT=$(BUILD)/rns_slice/units_synth.txt $(OPENROAD) $(CURDIR)/scripts/unit_report.tcl
 
 slice-floorplan: slice-synth
 	$(SLICE) floorplan
+	$(STAMPS) rns_slice save
 
 slice-place: slice-floorplan
 	$(SLICE) place
+	$(STAMPS) rns_slice save
 	cd $(BUILD)/rns_slice && RNS_ODB=$(SLICE_OUT)/3_place.odb \
 	  RNS_REPORT=$(BUILD)/rns_slice/units_place.txt $(OPENROAD) $(CURDIR)/scripts/unit_report.tcl
+
+slice-cts: slice-place
+	$(SLICE) cts
+	$(STAMPS) rns_slice save
+
+slice-route: slice-cts
+	$(SLICE) route
+	$(STAMPS) rns_slice save
+
+slice-finish: slice-route
+	$(SLICE) finish
+	$(STAMPS) rns_slice save
 
 # Placed abstract for the top: one LEF and one Liberty a corner, each corner
 # in a session of its own
@@ -59,18 +80,34 @@ $(VIEWS)/rns_slice.lef: $(SLICE_OUT)/3_place.odb $(ROOT)/constraints/rns_slice.s
 
 slice-check: check-floorplan
 
+# Timing excerpt at SS in both modes and the picture of the placed slice
+slice-report:
+	cd $(BUILD)/rns_slice && for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode FLOW_HOME=$(FLOW_HOME) RNS_ODB=$(SLICE_OUT)/3_place.odb \
+	    RNS_SDC=$(ROOT)/constraints/rns_slice.sdc RNS_REPORT=$(BUILD)/rns_slice/timing_place_$$mode.txt \
+	    $(OPENROAD) $(CURDIR)/scripts/timing_report.tcl > /dev/null || exit 1; \
+	done
+	cd $(BUILD)/rns_slice && RNS_ODB=$(SLICE_OUT)/3_place.odb RNS_BOXES=$(BUILD)/rns_slice/place_boxes.txt \
+	  $(OPENROAD) $(CURDIR)/scripts/layout_boxes.tcl > /dev/null
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(CURDIR)/scripts/layout_image.py \
+	  -rd boxes=$(BUILD)/rns_slice/place_boxes.txt -rd out=$(BUILD)/rns_slice/rns_slice_place.png
+
 # ============================================================================
 # Top
 # ============================================================================
 
 top-synth: $(VIEWS)/rns_slice.lef | $(BUILD)/rns_top
+	$(STAMPS) rns_top restore
 	$(TOP) synth
+	$(STAMPS) rns_top save
 
 top-floorplan: top-synth
 	$(TOP) floorplan
+	$(STAMPS) rns_top save
 
 top-place: top-floorplan
 	$(TOP) place
+	$(STAMPS) rns_top save
 
 # ============================================================================
 # Floorplan check and its failing case

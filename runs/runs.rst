@@ -44,6 +44,17 @@ banks.
      - not run
      - 4,752
      - :doc:`s1_s2_slice_place`
+   * - S3
+     - rns_slice
+     - d6f6f54 (CI run from a clean clone)
+     - placement
+     - +31.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,180
+     - :doc:`s3_slice_place`
    * - T1
      - rns_top
      - RTL 077715b, flow ec9ff31

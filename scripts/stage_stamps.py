@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+# ============================================================================
+# stage_stamps.py : reuse flow stages whose inputs kept their content
+# ============================================================================
+"""The flow's make rules compare dates. A fresh checkout gives every source a
+new date, so a kept build folder would be rebuilt from synthesis. This script
+records a hash of each stage's inputs after a run ('save'), and before the
+next run ('restore') dates the results of every leading stage whose inputs
+hash the same, oldest stage first, so that make starts at the first stage
+whose inputs changed."""
+
+import hashlib
+import os
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# Inputs of each stage, on top of those of the stages before it
+STAGES = [
+    ("1", ["rtl/*.sv", "constraints/{level}*.sdc", "flow/{level}/config.mk", "flow/Makefile",
+           "flow/scripts/synth*.tcl", "flow/scripts/unit_report.tcl", "{views}"]),
+    ("2", ["flow/{level}/*.tcl", "flow/scripts/scan_swap.tcl", "flow/scripts/floorplan*.tcl"]),
+    ("3", ["flow/scripts/scan_stitch.tcl", "flow/scripts/place*.tcl", "flow/scripts/global_place*.tcl"]),
+    ("4", ["flow/scripts/post_cts*.tcl", "flow/scripts/cts*.tcl"]),
+    ("5", ["flow/scripts/route*.tcl", "flow/scripts/global_route*.tcl", "flow/scripts/detail_route*.tcl"]),
+    ("6", ["flow/scripts/final*.tcl", "flow/scripts/finish*.tcl"]),
+]
+OUTPUT_FOLDERS = ["results", "logs", "reports", "objects"]
+
+# Results without a stage number that synthesis writes first
+FIRST_OUTPUTS = ["clock_period.txt", "mem.json"]
+
+
+def digests(level):
+    """Cumulative hash of each stage's inputs."""
+    running = hashlib.sha256()
+    found = []
+    for stage, patterns in STAGES:
+        for pattern in patterns:
+            views = "build/rns_slice/views/*.l*" if level == "rns_top" else "rtl/*.sv"
+            for path in sorted(ROOT.glob(pattern.format(level=level, views=views))):
+                running.update(str(path.relative_to(ROOT)).encode())
+                running.update(path.read_bytes())
+        found.append((stage, running.copy().hexdigest()))
+    return found
+
+
+def outputs(work, stage):
+    files = []
+    if stage == "1":
+        files += [path for name in FIRST_OUTPUTS for path in (work / "results").rglob(name)]
+    for folder in OUTPUT_FOLDERS:
+        base = work / folder
+        if base.is_dir():
+            files += [path for path in base.rglob(f"{stage}_*") if path.is_file()]
+    return sorted(files)
+
+
+def main():
+    if len(sys.argv) != 3 or sys.argv[2] not in ("save", "restore"):
+        sys.exit("usage: stage_stamps.py LEVEL save|restore")
+    level, action = sys.argv[1], sys.argv[2]
+    work = ROOT / "build" / level
+    stamps = work / "stamps"
+    stamps.mkdir(parents=True, exist_ok=True)
+
+    if action == "save":
+        # A stage counts only while its results are newer than those before it
+        newest = 0.0
+        for stage, digest in digests(level):
+            stamp = stamps / f"{stage}.sha256"
+            files = outputs(work, stage)
+            dates = [path.stat().st_mtime for path in files]
+            if files and min(dates) >= newest:
+                stamp.write_text(digest + "\n")
+                newest = max(dates)
+            else:
+                newest = float("inf")
+                stamp.unlink(missing_ok=True)
+        return
+
+    # Dates after every source, one second apart stage by stage
+    moment = time.time() + 1
+    for stage, digest in digests(level):
+        stamp = stamps / f"{stage}.sha256"
+        if not stamp.is_file() or stamp.read_text().strip() != digest:
+            print(f"stage_stamps: {level} reruns from stage {stage}")
+            return
+        files = outputs(work, stage)
+        if not files:
+            print(f"stage_stamps: {level} reruns from stage {stage} (no results)")
+            return
+        for path in files:
+            os.utime(path, (moment, moment))
+            moment += 0.001
+        moment += 1
+    print(f"stage_stamps: {level} keeps every stage")
+
+
+if __name__ == "__main__":
+    main()

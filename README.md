@@ -1,0 +1,89 @@
+# Remote node server
+
+The remote node server answers tree-node fetches from up to sixteen peer chips
+of a tree-code accelerator. Requests arrive on two 64-bit valid/ready ports and
+are routed to one of eight identical slices by the global pointer. Each slice
+holds 1,024 node records of 128 bits in four `fakeram_256x128` banks, folds
+requests for one node from many peers into one multicast reply in a 16-entry
+combining table, and reads the node and, speculatively, its eight-record child
+group. Replies leave on one 272-bit port (256 data bits and a 16-bit
+destination mask) at one beat per cycle. The top also holds the configuration
+register ring on its own clock, the slice output clamps and the power
+sequencer of the switched slice supply.
+
+The design is built in ASAP7 with OpenROAD-flow-scripts as eight hardened
+`rns_slice` partitions (32 SRAM macros) under `rns_top`, for 800 MHz at SS,
+0.63 V, 100 C. The specification is [doc/specification.rst](doc/specification.rst),
+the ports and registers are in [doc/interface.rst](doc/interface.rst).
+
+<img src="runs/rns_slice_place.png" width="300" alt="placed slice">
+
+*The placed slice (run S3): four banks in two facing pairs on the south edge,
+signal pins on the north edge, M5 and M6 straps.*
+
+## Status
+
+The RTL of both levels, the testbench, the reference model, the Murphi models,
+the constraints and the flow through placement are in place. The slice is
+placed at full size; the top is floorplanned and placed with the slice's
+placed abstract. Clock trees, routing, GDS and the full sign-off run have not
+been done, so **nothing is signed off**. The RTL is before freeze.
+
+## Targets and results
+
+Every figure names the run that produced it; runs are listed in
+[runs/runs.rst](runs/runs.rst).
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Reply throughput, hot-node workload | at least 0.98 beat/cycle | 1.00 (2,500 beats in 2,500 cycles) | `signoff run --only bench` on rns_top, f6fed17 |
+| Uncontended latency, request to first beat | at most 12 cycles | 11 | same run |
+| Slice cells after synthesis | nearest 24,000, REPLY_DEPTH 4 to 7 | 24,653 at REPLY_DEPTH 5 (27,928 at 6) | S3, d6f6f54 |
+| Top's own cells after synthesis | 16,000 planned | 18,063 | T1, RTL 077715b |
+| Slice setup at placement, SS, 5% OCV, 30 ps | WNS no worse than -62 ps | +31.8 ps (ideal clocks) | S3, d6f6f54 |
+| Slice utilization (cells, taps, banks over core) | 56% on the routed layout | 52.4% at placement | S3 |
+| SLVT share, slice | at most 25% | 15.3% at placement | S3 |
+| Top setup at placement, before repair | WNS 0 | -198.7 ps | T1 (fixes in f6fed17) |
+| Mutants, slice and top | 26 of 30 and 14 of 20 | passed at both levels, 5 and 6 survivors | CI of d6f6f54 |
+| Clock 800 MHz at SS with OCV, hold at FF | met on the routed layout | not run | |
+| Static IR drop | 3% at 1.25 times the workload | not run | |
+| DRC, LVS, antenna | clean | not run | |
+
+## Closed and open
+
+Closed: specification and interface, the design review table, Murphi models of
+the combining protocol (`make model`), the full RTL of both levels, the
+self-checking testbench (eleven runs, all passing), constraints of both levels
+by mode, the slice flow through placement with scan swap and stitching, the
+top's floorplan and placement, the floorplan check.
+
+Open, each listed in `signoff/pending` or `tb/pending` once a full run exists:
+clock trees, routing and GDS of both levels, hand-off views, the full
+`signoff run` of both levels, flat timing across the levels, the scan shift
+and four-state power-cycle simulations, the clamp check, the IR drop split by
+level, and the top's timing (request bus to the slices and clamp enable
+fan-out, being fixed in the RTL).
+
+## Tools
+
+The project needs these installed tools; none of them is copied here.
+
+| Tool | Use |
+|---|---|
+| `signoff` | the project's sign-off command: every level is signed off only by its `SIGNOFF PASS` |
+| OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`) | synthesis, floorplan, placement |
+| Yosys (with `read_slang`), OpenROAD, Verilator, KLayout | used by the flow and by `signoff` |
+| rumur (Debian package) | the Murphi models, `make model`, outside CI |
+
+## Commands
+
+The test command, which CI runs, is
+
+    make test
+
+It runs `.ci/run`: `signoff run --only lock,design,bench,mutants` on both
+levels, the slice flow through placement, the floorplan and scan check (and its
+failing case), early sign-off of the placed slice and of the top's synthesized
+netlist. Other targets: `make bench`, `make mutants`, `make model`,
+`make slice-place`, `make slice-views`, `make top-place`, `make early`.
+Builds go to `build/`.
