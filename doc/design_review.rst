@@ -76,25 +76,33 @@ C5     medium    After a core reset alone the ring reads      The ring-to-core t
 
 Every finding is covered by the bench runs, models and sign-off checks listed
 below. The bench runs are those of the top-level testbench, selected with
-``+test=NAME``.
+``+test=NAME``, and the results are those of ``signoff run --only bench`` on
+both levels at commit f6fed17 and of ``make model``.
 
-=====  ======================================================================  ============
-ID     Covered by                                                              Status
-=====  ======================================================================  ============
-R1     Murphi pipeline model (``make model``), bench run ``collide``           not yet run
-R2     bench runs ``workload``, ``uncontended`` and ``backpressure``            not yet run
-R3     bench run ``power``, four-state power-cycle simulation on the final     not yet run
-       netlists
-R4     scan shift simulation through all nine chains on the final netlists,    not yet run
-       with patterns that toggle every flop
-R5     bench run ``ring``                                                      not yet run
-R6     bench run ``load``                                                      not yet run
-R7     signoff timing check ``clocks`` on the top, flat timing across both     not yet run
-       levels
-R8     signoff checks ``power`` and ``ir`` on both levels                      not yet run
-C1     bench run ``order``                                                     not yet run
-C2     bench run ``power``                                                     not yet run
-C3     bench runs ``load`` and ``power``                                       not yet run
-C4     bench runs ``order`` and ``resets``                                     not yet run
-C5     bench runs ``order`` and ``resets``                                     not yet run
-=====  ======================================================================  ============
+=====  ================================================  ==============================================
+ID     Covered by                                        Result
+=====  ================================================  ==============================================
+R1     Murphi pipeline model, bench run ``collide``      model passes (34,545 states) and fails on a
+                                                         mutant that merges into the closing entry;
+                                                         ``collide`` passes (merge at offsets 1 to 5,
+                                                         two packets at 6 to 10)
+R2     bench runs ``workload``, ``uncontended`` and      pass: 1.00 beat per cycle over 2,500 cycles,
+       ``backpressure``                                  11 cycles of latency
+R3     bench run ``power``, four-state power-cycle       ``power`` passes; the four-state simulation
+       simulation on the final netlists                  is not yet run (no final netlist)
+R4     scan shift simulation through all nine chains     not yet run (no final netlist)
+       on the final netlists
+R5     bench run ``ring``                                passes
+R6     bench run ``load``                                passes: one record per cycle, and a load
+                                                         offered while the slices serve waits
+R7     signoff timing check ``clocks`` on the top,       not yet run (no clock tree at the top)
+       flat timing across both levels
+R8     signoff checks ``power`` and ``ir``               not yet run (no routed layout)
+C1     bench run ``order``, Murphi pipeline model        both pass
+C2     bench run ``power``                               passes
+C3     bench runs ``load`` and ``power``, Murphi         all pass; the message model fails on a
+       message model                                     mutant that accepts loads while serving
+C4     bench runs ``order`` and ``resets``               pass, with a receiver that ``rst_n`` does
+                                                         not reset
+C5     bench runs ``order`` and ``resets``               pass
+=====  ================================================  ==============================================
