@@ -64,6 +64,31 @@ and four-state power-cycle simulations, the clamp check, the IR drop split by
 level, and the top's timing (request bus to the slices and clamp enable
 fan-out, being fixed in the RTL).
 
+## Known weaknesses
+
+These were found by runs, probes and reasoning and are not yet settled.
+
+- The slice's load starvation rule (a load that has waited 16 cycles wins its
+  bank) can't be reached from the top's ports, because loads and requests never
+  overlap. Its branch stays uncovered and its mutants survive.
+- `rep_grant` still reaches about 60 slice flops (table valid bits, request
+  pop, `close_entry`, beat counter) through 3 to 6 gate levels; only the output
+  register was brought to one gate.
+- The top's own logic maps to 18,063 cells against the planned 16,000, most of
+  it the reply merge (14,247 placed).
+- The placed slice leaves its north-west and north-east corners empty and packs
+  the logic around the reply buffer; routing has not yet shown whether it
+  congests.
+- The top's power grid script builds the M8 and M9 mesh and the M7 straps onto
+  the slices, but not the top's own M6 straps (pdngen stops with PDN-0179 in
+  the channels), and each rail's straps cover the whole die rather than only
+  its own domain.
+- The slice views used by the top come from the placed slice with ideal
+  clocks, so they carry no slice clock latency yet.
+- The UPF has been read as Tcl but not by a UPF tool, since none is installed.
+- Verilator 5.046 reuses a class field read before a method call that changes
+  it; the testbench avoids that pattern, and the comments say where.
+
 ## Tools
 
 The project needs these installed tools; none of them is copied here.
