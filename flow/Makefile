@@ -19,11 +19,12 @@ TOP        = $(ORFS) -C $(BUILD)/rns_top DESIGN_CONFIG=$(CURDIR)/rns_top/config.
              WORK_HOME=$(BUILD)/rns_top
 
 SLICE_OUT := $(BUILD)/rns_slice/results/asap7/rns_slice/base
+TOP_OUT   := $(BUILD)/rns_top/results/asap7/rns_top/base
 OPENROAD   = openroad -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish
 .PHONY: slice-views slice-check slice-report
-.PHONY: top-synth top-floorplan top-place clean-slice clean-top
+.PHONY: top-synth top-floorplan top-place top-report clean-slice clean-top
 
 $(BUILD)/rns_slice $(BUILD)/rns_top $(BUILD)/rns_slice/views:
 	mkdir -p $@
@@ -100,6 +101,19 @@ top-synth: $(VIEWS)/rns_slice.lef | $(BUILD)/rns_top
 	$(STAMPS) rns_top restore
 	$(TOP) synth
 	$(STAMPS) rns_top save
+
+# Timing excerpt at SS with the slice boundary paths, and the picture
+top-report:
+	cd $(BUILD)/rns_top && for mode in func func_off; do \
+	  SIGNOFF_MODE=$$mode FLOW_HOME=$(FLOW_HOME) RNS_ODB=$(TOP_OUT)/3_place.odb \
+	    RNS_SDC=$(ROOT)/constraints/rns_top.sdc RNS_REPORT=$(BUILD)/rns_top/timing_place_$$mode.txt \
+	    RNS_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(VIEWS)/rns_slice_ss.lib" \
+	    RNS_BOUNDARY='u_slice*' $(OPENROAD) $(CURDIR)/scripts/timing_report.tcl > /dev/null || exit 1; \
+	done
+	cd $(BUILD)/rns_top && RNS_ODB=$(TOP_OUT)/3_place.odb RNS_BOXES=$(BUILD)/rns_top/place_boxes.txt \
+	  $(OPENROAD) $(CURDIR)/scripts/layout_boxes.tcl > /dev/null
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(CURDIR)/scripts/layout_image.py \
+	  -rd boxes=$(BUILD)/rns_top/place_boxes.txt -rd out=$(BUILD)/rns_top/rns_top_place.png
 
 top-floorplan: top-synth
 	$(TOP) floorplan

@@ -66,3 +66,14 @@ banks.
      - not run
      - not recorded
      - :doc:`t1_top_place`
+   * - T2
+     - rns_top
+     - RTL f6fed17, slice views from S3, 4 threads
+     - placement
+     - -30.8
+     - -84
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`t2_top_place`

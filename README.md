@@ -43,7 +43,7 @@ Every figure names the run that produced it; runs are listed in
 | Slice setup at placement, SS, 5% OCV, 30 ps | WNS no worse than -62 ps | +31.8 ps (ideal clocks) | S3, d6f6f54 |
 | Slice utilization (cells, taps, banks over core) | 56% on the routed layout | 52.4% at placement | S3 |
 | SLVT share, slice | at most 25% | 15.3% at placement | S3 |
-| Top setup at placement, before repair | WNS 0 | -198.7 ps | T1 (fixes in f6fed17) |
+| Top setup at placement, before repair | WNS 0 | -30.8 ps (T1: -198.7 ps); every path into a slice met | T2, RTL f6fed17 |
 | Mutants, slice and top | 26 of 30 and 14 of 20 | passed at both levels, 5 and 6 survivors | CI of d6f6f54 |
 | Clock 800 MHz at SS with OCV, hold at FF | met on the routed layout | not run | |
 | Static IR drop | 3% at 1.25 times the workload | not run | |
