@@ -136,6 +136,11 @@ check-floorplan:
 	  > $(BUILD)/rns_slice/check_bad.log 2>&1; then \
 	  echo "check_floorplan passed a rotated bank"; exit 1; \
 	else grep -q "FAIL orientation" $(BUILD)/rns_slice/check_bad.log && echo "check_floorplan rejects a rotated bank"; fi
+	cd $(BUILD)/rns_slice && FLOW_HOME=$(FLOW_HOME) RNS_ODB=$(SLICE_OUT)/3_place.odb \
+	  RNS_SDC=$(ROOT)/constraints/rns_slice.sdc RNS_FLOW=$(CURDIR) \
+	  $(OPENROAD) $(ROOT)/tests/cases/placed_faults.tcl > $(BUILD)/rns_slice/placed_faults.log 2>&1 \
+	  || { tail -20 $(BUILD)/rns_slice/placed_faults.log; exit 1; }
+	grep "placed_faults:" $(BUILD)/rns_slice/placed_faults.log
 
 clean-slice:
 	rm -rf $(BUILD)/rns_slice

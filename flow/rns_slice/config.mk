@@ -67,6 +67,7 @@ export PDN_TCL           = $(RNS_FLOW)/rns_slice/pdn.tcl
 
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(RNS_FLOW)/rns_slice/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(RNS_FLOW)/scripts/post_detail_place.tcl
 export TNS_END_PERCENT       = 100
 
 # ============================================================================

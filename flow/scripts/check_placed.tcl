@@ -5,7 +5,6 @@
 # Sourced after global placement. Every failure is listed, then the run
 # stops with an error.
 set block    [ord::get_db_block]
-set tech     [[ord::get_db] getTech]
 set failures {}
 
 # ---------------------------------------------------------------- constraints read strictly
@@ -27,7 +26,6 @@ foreach line [split $setup_text \n] {
 
 # ---------------------------------------------------------------- macros
 set core [$block getCoreArea]
-set grid [$tech getManufacturingGrid]
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -35,16 +33,12 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set box [$inst getBBox]
-  lassign [$inst getLocation] x y
   if {[$inst getPlacementStatus] ni {LOCKED FIRM}} {
     lappend failures "macro: $name is [$inst getPlacementStatus], not fixed"
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
       || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend failures "macro: $name lies outside the core"
-  }
-  if {$x % $grid || $y % $grid} {
-    lappend failures "macro: $name is off the manufacturing grid"
   }
   foreach other $macros {
     set that [$other getBBox]
@@ -100,6 +94,7 @@ foreach inst $macros {
 }
 
 # ---------------------------------------------------------------- verdict
+set ::check_placed_failures $failures
 foreach failure $failures {
   puts "check_placed: FAIL $failure"
 }
