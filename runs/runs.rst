@@ -55,6 +55,17 @@ banks.
      - not run
      - 4,180
      - :doc:`s3_slice_place`
+   * - S4
+     - rns_slice
+     - 101c4bb (CI run from a clean clone)
+     - placement
+     - -11.8
+     - -11.8
+     - not run
+     - not run
+     - not run
+     - 4,197
+     - :doc:`s4_slice_place`
    * - T1
      - rns_top
      - RTL 077715b, flow ec9ff31

@@ -40,11 +40,11 @@ Every figure names the run that produced it; runs are listed in
 | Uncontended latency, request to first beat | at most 12 cycles | 11 | same run |
 | Slice cells after synthesis | nearest 24,000, REPLY_DEPTH 4 to 7 | 24,653 at REPLY_DEPTH 5 (27,928 at 6) | S3, d6f6f54 |
 | Top's own cells after synthesis | 16,000 planned | 18,063 | T1, RTL 077715b |
-| Slice setup at placement, SS, 5% OCV, 30 ps | WNS no worse than -62 ps | +31.8 ps (ideal clocks) | S3, d6f6f54 |
-| Slice utilization (cells, taps, banks over core) | 56% on the routed layout | 52.4% at placement | S3 |
-| SLVT share, slice | at most 25% | 15.3% at placement | S3 |
+| Slice setup at placement, SS, 5% OCV, 30 ps | WNS no worse than -62 ps | -11.8 ps (ideal clocks; S3: +31.8 ps) | S4, 101c4bb |
+| Slice utilization (cells, taps, banks over core) | 56% on the routed layout | 52.5% at placement | S4 |
+| SLVT share, slice | at most 25% | 12.9% at placement | S4 |
 | Top setup at placement, before repair | WNS 0 | -30.8 ps (T1: -198.7 ps); every path into a slice met | T2, RTL f6fed17 |
-| Mutants, slice and top | 26 of 30 and 14 of 20 | passed at both levels, 5 and 6 survivors | CI of d6f6f54 |
+| Mutants, slice and top | 26 of 30 and 14 of 20 | passed at both levels, 5 and 6 survivors | CI of 101c4bb |
 | Clock 800 MHz at SS with OCV, hold at FF | met on the routed layout | not run | |
 | Static IR drop | 3% at 1.25 times the workload | not run | |
 | DRC, LVS, antenna | clean | not run | |
