@@ -1,10 +1,12 @@
 # ============================================================================
-# scan_stitch.tcl : stitch the scan flops into chains by location
+# scan_stitch.tcl : stitch the scan flops into chains by clock gate
 # ============================================================================
 
-# Each chain takes one band of the die, west to east. It runs down the west
-# half of its band and back up the east half, so it starts and ends near the
-# scan pins on the north edge. SDFHx1 has QN only, so every chain inverts.
+# The flops behind one clock gate are consecutive on a chain, so that
+# neighbours share a branch of the tree and a chain crosses between gated
+# branches only a few times. Each gate's flops are taken in strips west to
+# east, down one strip and up the next. SDFHx1 has QN only, so every chain
+# inverts.
 set block  [ord::get_db_block]
 proc centre {inst} {
   set box [$inst getBBox]
@@ -58,29 +60,50 @@ proc pin_buffer {name pin input output} {
 }
 
 # ---------------------------------------------------------------- flops and ports
-set flops {}
+# Flops are grouped by the driver of their clock net, a clock gate or the
+# clock port.
+set groups {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flops [list {*}[centre $inst] $inst]
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
   }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set source [$clock_net getName]
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source [[$iterm getInst] getName]
+    }
+  }
+  dict lappend groups $source [list {*}[centre $inst] $inst]
 }
 set chains 0
 while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
   incr chains
 }
-if {$chains == 0 || [llength $flops] < 2 * $chains} {
-  error "scan_stitch.tcl: [llength $flops] flops for $chains chains"
+set total [tcl::mathop::+ {*}[lmap {source members} $groups {llength $members}]]
+if {$chains == 0 || $total < 2 * $chains} {
+  error "scan_stitch.tcl: $total flops for $chains chains"
+}
+
+# ---------------------------------------------------------------- order
+set strip [expr {10 * [$block getDbUnitsPerMicron]}]
+set order {}
+foreach source [lsort [dict keys $groups]] {
+  set members [dict get $groups $source]
+  set west [tcl::mathfunc::min {*}[lmap flop $members {lindex $flop 0}]]
+  set strips {}
+  foreach flop $members {
+    dict lappend strips [expr {([lindex $flop 0] - $west) / $strip}] $flop
+  }
+  foreach index [lsort -integer [dict keys $strips]] {
+    set direction [expr {$index % 2 ? "-increasing" : "-decreasing"}]
+    lappend order {*}[lsort -integer $direction -index 1 [dict get $strips $index]]
+  }
 }
 
 # ---------------------------------------------------------------- chains
-set flops [lsort -integer -index 0 $flops]
-set total [llength $flops]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set band [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
-  set half [expr {[llength $band] / 2}]
-  set order [concat \
-    [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]] \
-    [lsort -integer -increasing -index 1 [lrange $band $half end]]]
+  set band [lrange $order [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
 
   set scan_in  [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -88,7 +111,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set head [odb::dbNet_create $block "scan_chain_${chain}_head"]
   pin_buffer "scan_in_buffer_$chain" $scan_in [$scan_in getNet] $head
   set previous $head
-  foreach flop $order {
+  foreach flop $band {
     set inst [lindex $flop 2]
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
@@ -108,7 +131,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
   pin_buffer "scan_out_buffer_$chain" $scan_out $previous $port_net
-  puts "scan_stitch: chain $chain, [llength $order] flops"
+  puts "scan_stitch: chain $chain, [llength $band] flops"
 }
 
 global_connect
