@@ -48,14 +48,16 @@ def digests(level):
 
 
 def outputs(work, stage):
-    files = []
+    """A stage's results in the order make builds them: numbered step by step."""
+    first = []
     if stage == "1":
-        files += [path for name in FIRST_OUTPUTS for path in (work / "results").rglob(name)]
+        first = sorted(path for name in FIRST_OUTPUTS for path in (work / "results").rglob(name))
+    files = []
     for folder in OUTPUT_FOLDERS:
         base = work / folder
         if base.is_dir():
             files += [path for path in base.rglob(f"{stage}_*") if path.is_file()]
-    return sorted(files)
+    return first + sorted(files, key=lambda path: (path.name, str(path)))
 
 
 def main():
@@ -81,8 +83,8 @@ def main():
                 stamp.unlink(missing_ok=True)
         return
 
-    # Dates after every source, one second apart stage by stage
-    moment = time.time() + 1
+    # Dates after every source, in build order
+    moment = time.time()
     for stage, digest in digests(level):
         stamp = stamps / f"{stage}.sha256"
         if not stamp.is_file() or stamp.read_text().strip() != digest:
