@@ -43,5 +43,10 @@ early: slice-place top-synth
 	$(SIGNOFF) run signoff/rns_slice.toml -j $(JOBS) --early $(BUILD)/rns_slice/results/asap7/rns_slice/base/3_place.odb
 	$(SIGNOFF) run signoff/rns_top.toml -j $(JOBS) --early $(BUILD)/rns_top/results/asap7/rns_top/base/1_2_yosys.v
 
+# ---------------------------------------------------------------- own checks
+# Scan shift through every chain, the clamp check and the four-state power
+# cycle, each with its failing case.
+include scripts/checks.mk
+
 clean:
 	rm -rf $(BUILD)/*

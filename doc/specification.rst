@@ -572,14 +572,16 @@ activity of the workload run.
 10 Scan
 =======
 
-Every flip-flop is swapped to ``SDFHx1`` and stitched by location in the flow.
+Every flip-flop is swapped to ``SDFHx1`` and stitched in the flow, grouped by
+the clock gate that drives it and by location within each group, so that a
+chain crosses between clock-gate branches only a few times.
 The cell has only a QN output, so every flop inverts the chain. A bit shifted
 into a chain of N flops appears at its output after N shifts, inverted when N
 is odd. The scan shift test takes N from the stitched netlist.
 
-Each slice has eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) of about
-1,140 flops, 9,120 in all. The top has nine chains, given
-below.
+Each slice has eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) of 927 or
+928 flops, 7,422 in all at ``REPLY_DEPTH`` 5 (the plan's 1,140 a chain was
+for 9,120 flops). The top has nine chains, given below.
 
 =========  ==========  ==============================================================
 Chain      Clock       Path
@@ -589,8 +591,8 @@ Chain      Clock       Path
 8          ring_clk    ``scan_in[8]``, every ``ring_clk`` flop, ``scan_out[8]``
 =========  ==========  ==============================================================
 
-A top chain holds 8 x 1,140 = 9,120 slice flops and about an eighth of the
-top's flops, so one load takes about 100 us at 100 MHz. In the RTL the slices
+A top chain holds 8 x 928 = 7,424 slice flops and about an eighth of the top's
+flops, so one load takes about 80 us at 100 MHz. In the RTL the slices
 tie ``scan_out`` to 0 and ``scan_out[8]`` is 0, and the flow stitches the
 chains. The clock gates take ``scan_en`` on ``SE`` so that gated flops shift.
 
