@@ -66,6 +66,28 @@ banks.
      - not run
      - 4,197
      - :doc:`s4_slice_place`
+   * - S5
+     - rns_slice
+     - d6f6f54 (the S3 build)
+     - clock tree, failed (RSZ-0060)
+     - -35.6
+     - not kept
+     - -148.1
+     - not run
+     - not run
+     - not kept
+     - :doc:`s5_s6_slice_cts`
+   * - S6
+     - rns_slice
+     - 75eee76 (separate build)
+     - clock tree
+     - +1.4
+     - 0
+     - +5.0
+     - not run
+     - not run
+     - 10,435 (with taps, tree and hold buffers)
+     - :doc:`s5_s6_slice_cts`
    * - T1
      - rns_top
      - RTL 077715b, flow ec9ff31
