@@ -51,20 +51,20 @@ Results
 
 The table compares the two runs.
 
-==================================  ================  ================
-Figure                              S5                S6
-==================================  ================  ================
-Chain links between clock groups    5,726             15
-Worst link skew, fast (ps)          90.6              25
-Hold endpoints before repair        7,535             1,155
-Hold buffers inserted               5,669, stopped    1,370
-Worst hold after repair (ps)        -148.1            +5.0
-Setup after repair (ps)             -35.6             +1.4
-Clock buffers                       not kept          919 (BUFx24), 18 delay
-Cells (instances)                   not kept          30,071
-Utilization                         54% before repair 55%
-Tree step time                      9 min 38 s        3 min 22 s
-==================================  ================  ================
+==================================  ===================  ======================
+Figure                              S5                   S6
+==================================  ===================  ======================
+Chain links between clock groups    5,726                15
+Worst link skew, fast (ps)          90.6                 25
+Hold endpoints before repair        7,535                1,155
+Hold buffers inserted               5,669, stopped       1,370
+Worst hold after repair (ps)        -148.1               +5.0
+Setup after repair (ps)             -35.6                +1.4
+Clock buffers                       not kept             919 (BUFx24), 18 delay
+Cells (instances)                   not kept             30,071
+Utilization                         54% before repair    55%
+Tree step time                      9 min 38 s           3 min 22 s
+==================================  ===================  ======================
 
 The longer chain wiring costs 12% of placement wirelength (180.7k to
 202.2k um). Latencies at the fast corner were 159 to 206 ps at the free
