@@ -32,7 +32,7 @@ banks.
      - not run
      - not run
      - not recorded
-     - :doc:`s1_s2_slice_place`
+     - ``s1_s2_slice_place.rst``
    * - S2
      - rns_slice
      - RTL 077715b, flow ec9ff31
@@ -43,7 +43,7 @@ banks.
      - not run
      - not run
      - 4,752
-     - :doc:`s1_s2_slice_place`
+     - ``s1_s2_slice_place.rst``
    * - S3
      - rns_slice
      - d6f6f54 (CI run from a clean clone)
@@ -54,7 +54,7 @@ banks.
      - not run
      - not run
      - 4,180
-     - :doc:`s3_slice_place`
+     - ``s3_slice_place.rst``
    * - S4
      - rns_slice
      - 101c4bb (CI run from a clean clone)
@@ -65,7 +65,7 @@ banks.
      - not run
      - not run
      - 4,197
-     - :doc:`s4_slice_place`
+     - ``s4_slice_place.rst``
    * - S5
      - rns_slice
      - d6f6f54 (the S3 build)
@@ -76,7 +76,7 @@ banks.
      - not run
      - not run
      - not kept
-     - :doc:`s5_s6_slice_cts`
+     - ``s5_s6_slice_cts.rst``
    * - S6
      - rns_slice
      - 75eee76 (separate build)
@@ -87,7 +87,7 @@ banks.
      - not run
      - not run
      - 10,435 (with taps, tree and hold buffers)
-     - :doc:`s5_s6_slice_cts`
+     - ``s5_s6_slice_cts.rst``
    * - T1
      - rns_top
      - RTL 077715b, flow ec9ff31
@@ -98,7 +98,7 @@ banks.
      - not run
      - not run
      - not recorded
-     - :doc:`t1_top_place`
+     - ``t1_top_place.rst``
    * - T2
      - rns_top
      - RTL f6fed17, slice views from S3, 4 threads
@@ -109,4 +109,4 @@ banks.
      - not run
      - not run
      - not recorded
-     - :doc:`t2_top_place`
+     - ``t2_top_place.rst``
