@@ -49,7 +49,8 @@
       "+test=resets",
       "+test=power",
       "+test=order",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1113,6 +1113,63 @@ module rns_tb;
                      gap, packet_log[0].stamp - first_edge, PIPELINE_EDGES));
   endtask
 
+  // Table full behind a stalled reply port, then a second peer for every open
+  // entry. The output FIFO takes the first OUT_FIFO_DEPTH leaf packets, so the
+  // next one waits at beat 0 as the closing entry and its hit must still merge.
+  task automatic closing_hit_table_full(int slice);
+    int leaves [$];
+    int first_peer [$];
+
+    foreach (stored.walkable[k])
+      if (stored.walkable[k] / SLICE_RECORDS == slice &&
+          rns_tree::is_leaf(stored.records[stored.walkable[k]]) &&
+          leaves.size() < OUT_FIFO_DEPTH + ENTRIES)
+        leaves.push_back(stored.walkable[k] % SLICE_RECORDS);
+    if (leaves.size() < OUT_FIFO_DEPTH + ENTRIES) begin
+      fail($sformatf("bench: slice %0d has only %0d leaves for the closing-hit case", slice, leaves.size()));
+      return;
+    end
+
+    rep_ready_percent = 0;
+    wait_edges(2);
+    packet_log.delete();
+    log_packets = 1'b1;
+    foreach (leaves[n]) begin
+      first_peer.push_back(source.below(PEERS));
+      send(0, first_peer[n], slice, leaves[n], edge_count + 2);
+    end
+    wait_edges(leaves.size() + 60);
+
+    // second peers, youngest entry first, so the closing entry is looked up last
+    for (int n = leaves.size() - 1; n >= OUT_FIFO_DEPTH; n--)
+      send(0, (first_peer[n] + 1 + n % (PEERS - 1)) % PEERS, slice, leaves[n], edge_count + 2);
+    wait_edges(ENTRIES + 40);
+    if (directed0.size() > 0 || req_valid[0])
+      fail($sformatf("closing hit on slice %0d: a hit on an open entry waited with the table full", slice));
+    drain("closing hit with the table full");
+    log_packets = 1'b0;
+
+    foreach (leaves[n]) begin
+      mask_t expected;
+      int    found;
+      expected = '0;
+      expected[first_peer[n]] = 1'b1;
+      if (n >= OUT_FIFO_DEPTH)
+        expected[(first_peer[n] + 1 + n % (PEERS - 1)) % PEERS] = 1'b1;
+      found = 0;
+      foreach (packet_log[k])
+        if (packet_log[k].node == rns_tree::key(slice, leaves[n])) begin
+          found++;
+          if (packet_log[k].mask != expected)
+            fail($sformatf("closing hit on slice %0d: index %0d packet mask %h, expected %h", slice,
+                           leaves[n], packet_log[k].mask, expected));
+        end
+      if (found != 1)
+        fail($sformatf("closing hit on slice %0d: index %0d got %0d packets, one expected", slice,
+                       leaves[n], found));
+    end
+  endtask
+
   task automatic run_collide();
     bring_up(3);
 
@@ -1173,6 +1230,10 @@ module rns_tb;
       rep_ready_percent = slice % 2 == 0 ? 100 : 40;
       drain("table full");
     end
+
+    // a hit on the closing entry while the table is full merges
+    for (int slice = 0; slice < SLICES; slice++)
+      closing_hit_table_full(slice);
   endtask
 
   // ------------------------------------------------------------------ full
@@ -1316,7 +1377,48 @@ module rns_tb;
     for (int k = 0; k < ALL_RECORDS; k++)
       if (stored.records[k] != plan.records[k])
         fail($sformatf("bench: stored record %0d differs from the plan", k));
-    set_serve(1'b1);
+
+    // records streamed to one slice at a time, each burst rewriting two
+    // addresses on consecutive and on alternate edges; the last write wins
+    begin
+      int     rewritten [$];
+      longint records_before;
+      records_before  = load_transfers;
+      load_first_edge = -1;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        int first;
+        int second;
+        int pattern [12];
+        first   = source.below(SLICE_RECORDS);
+        second  = (first + 1 + source.below(SLICE_RECORDS - 1)) % SLICE_RECORDS;
+        pattern = '{first, first, second, first, second, -1, first, first, -1, second, -1, second};
+        foreach (pattern[k]) begin
+          int node;
+          node = slice * SLICE_RECORDS + (pattern[k] < 0 ? source.below(SLICE_RECORDS) : pattern[k]);
+          plan.records[node] = rns_tree::with_child(source.wide(),
+                                                    plan.records[node][REC_FIRST_CHILD_LSB +: INDEX_W]);
+          load_queue.push_back('{LOAD_ADDR_W'(node), plan.records[node]});
+        end
+        rewritten.push_back(slice * SLICE_RECORDS + first);
+        rewritten.push_back(slice * SLICE_RECORDS + second);
+      end
+      wait_loads("records streamed to one slice");
+      if (load_final_edge - load_first_edge + 1 != load_transfers - records_before)
+        fail($sformatf("one-slice streams: %0d records in %0d cycles, one per cycle expected",
+                       load_transfers - records_before, load_final_edge - load_first_edge + 1));
+      for (int k = 0; k < ALL_RECORDS; k++)
+        if (stored.records[k] != plan.records[k])
+          fail($sformatf("bench: stored record %0d differs from the plan after the bursts", k));
+      set_serve(1'b1);
+
+      // the rewritten records, each asked for by two peers
+      foreach (rewritten[n]) begin
+        send(n % 2, n % PEERS, rewritten[n] / SLICE_RECORDS, rewritten[n] % SLICE_RECORDS, edge_count + 2);
+        send((n + 1) % 2, (n + 7) % PEERS, rewritten[n] / SLICE_RECORDS, rewritten[n] % SLICE_RECORDS,
+             edge_count + 30);
+      end
+      drain("rewritten records");
+    end
 
     // read back through requests
     walk_window   = 4;
@@ -1667,6 +1769,16 @@ module rns_tb;
     end
     #(period_ns * 0.2);
     pwr_off_req = 1'b1;
+    power_down_up(when);
+  endtask
+
+  // pwr_off_req is already raised: wait for the acknowledge, stay off, power up
+  // and reload
+  longint power_ack_edge = 0;
+
+  task automatic power_down_up(string when);
+    int waited;
+
     walk_on = 1'b0;
     tick();
     withdraw_all = 1'b1;
@@ -1675,6 +1787,7 @@ module rns_tb;
       tick();
       waited++;
     end
+    power_ack_edge = edge_count;
     withdraw_all = 1'b0;
     if (!pwr_off_ack)
       fail($sformatf("%s: no pwr_off_ack within 3000 cycles", when));
@@ -1702,6 +1815,75 @@ module rns_tb;
     reload(when, 2);
   endtask
 
+  // pwr_off_req sampled on the edge that takes a lone request into an idle
+  // server: the drain must carry the request to its reply before the acknowledge
+  task automatic power_down_at_transfer(string when, int port);
+    int     node;
+    longint taken_before;
+    longint packets_before;
+
+    drain(when);
+    wait_edges(IDLE_EDGES + 4);
+    node = stored.walkable[source.below(stored.walkable.size())];
+    taken_before   = port_transfers[port];
+    packets_before = packets_seen;
+    send(port, source.below(PEERS), node / SLICE_RECORDS, node % SLICE_RECORDS, edge_count + 2);
+    tick();
+    #(period_ns * 0.2);
+    pwr_off_req = 1'b1;
+    tick();
+    if (port_transfers[port] != taken_before + 1)
+      fail($sformatf("bench: %s: the request was not taken on the edge that sampled pwr_off_req", when));
+    power_down_up(when);
+    if (packets_seen != packets_before + 1)
+      fail($sformatf("%s: %0d packets for the request taken with pwr_off_req, one expected", when,
+                     packets_seen - packets_before));
+  endtask
+
+  // A record enters the slice's load FIFO one edge after its transfer at the
+  // earliest and leaves it one edge later, and the slice's captured idle must
+  // then read high on IDLE_EDGES edges before CLAMP and OFF. pwr_off_ack can so
+  // be set 8 edges after the last record at the earliest; the check allows 7.
+  localparam int LOAD_ACK_EDGES = 7;
+
+  // pwr_off_req in the middle of records streamed to one slice
+  task automatic power_down_in_load(string when, int slice);
+    longint records_before;
+    longint last_record;
+    int     stream;
+    int     waited;
+
+    drain(when);
+    if (serve_shadow)
+      set_serve(1'b0);
+    for (int k = 0; k < 48; k++)
+      load_queue.push_back('{LOAD_ADDR_W'(slice * SLICE_RECORDS + source.below(SLICE_RECORDS)),
+                             source.wide()});
+    records_before = load_transfers;
+    stream = 12 + source.below(16);
+    waited = 0;
+    while (load_transfers < records_before + stream && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    if (load_transfers < records_before + stream)
+      fail($sformatf("%s: the records to slice %0d were not taken", when, slice));
+    #(period_ns * 0.2);
+    pwr_off_req = 1'b1;
+    tick();
+
+    // withdraw the records not yet taken
+    load_queue.delete();
+    load_valid = 1'b0;
+    last_record = last_load_edge;
+    if (last_record != edge_count)
+      fail($sformatf("bench: %s: no record taken on the edge that sampled pwr_off_req", when));
+    power_down_up(when);
+    if (power_ack_edge < last_record + LOAD_ACK_EDGES)
+      fail($sformatf("%s: pwr_off_ack set %0d edges after the last record to slice %0d, %0d at least",
+                     when, power_ack_edge - last_record, slice, LOAD_ACK_EDGES));
+  endtask
+
   task automatic pulse_off_request(bit level);
     tick();
     #(period_ns * 0.3);
@@ -1723,6 +1905,14 @@ module rns_tb;
       wait_edges(150);
       drain("served after power-up");
     end
+
+    // pwr_off_req sampled with a lone request, on each port
+    for (int port = 1; port >= 0; port--)
+      power_down_at_transfer($sformatf("power-down at a lone request on port %0d", port), port);
+
+    // pwr_off_req while records stream to one slice
+    for (int slice = 0; slice < SLICES; slice++)
+      power_down_in_load($sformatf("power-down in a tree load to slice %0d", slice), slice);
 
     // software order: serve_enable cleared first
     walk_on = 1'b1;
@@ -1898,6 +2088,16 @@ module rns_tb;
                    edge_count + 2 + source.below(16));
           walk_on = 1'b1;
           wait_edges(300);
+        end
+        4: begin
+          walk_on = 1'b1;
+          wait_edges(50 + source.below(100));
+          power_down_at_transfer("random power-down at a lone request", source.below(2));
+        end
+        5: begin
+          walk_on = 1'b1;
+          wait_edges(50 + source.below(100));
+          power_down_in_load("random power-down in a tree load", source.below(SLICES));
         end
         default: begin
           walk_on = 1'b1;
