@@ -24,9 +24,10 @@ signal pins on the north edge, M5 and M6 straps.*
 ## Status
 
 The RTL of both levels, the testbench, the reference model, the Murphi models,
-the constraints and the flow through placement are in place. The slice is
-placed at full size; the top is floorplanned and placed with the slice's
-placed abstract. Clock trees, routing, GDS and the full sign-off run have not
+the constraints and the flow through placement are in place, with the
+project's own scan, clamp and four-state checks. The slice is placed at full
+size and its clock tree step closes setup and hold; the top is placed with
+the slice's placed abstract. Routing, GDS and the full sign-off run have not
 been done, so **nothing is signed off**. The RTL is before freeze.
 
 ## Targets and results
@@ -44,25 +45,30 @@ Every figure names the run that produced it; runs are listed in
 | Slice utilization (cells, taps, banks over core) | 56% on the routed layout | 52.5% at placement | S4 |
 | SLVT share, slice | at most 25% | 12.9% at placement | S4 |
 | Top setup at placement, before repair | WNS 0 | -30.8 ps (T1: -198.7 ps); every path into a slice met | T2, RTL f6fed17 |
-| Mutants, slice and top | 26 of 30 and 14 of 20 | passed at both levels, 5 and 6 survivors | CI of 101c4bb |
+| Mutants, slice and top | 26 of 30 and 14 of 20 | slice 29 of 30 and 18 of 20, top 27 of 30 and 19 of 20 | `signoff run --only mutants`, 3bfeea9 |
 | Clock 800 MHz at SS with OCV, hold at FF | met on the routed layout | not run | |
 | Static IR drop | 3% at 1.25 times the workload | not run | |
 | DRC, LVS, antenna | clean | not run | |
+| Slice clock tree, SS setup and FF hold | met | setup +1.4 ps, hold +5.0 ps after the tree step (ideal parasitics) | S6, 75eee76 |
+| Slice outputs clamped (own check) | every one | 2,288 of 2,288 on the top's synthesized netlist | `make checks`, 87eb761 |
+| Scan shift through every chain (own check) | every chain | 8 of 8 slice chains, 927 or 928 flops, on the placed slice | `make checks`, 87eb761 |
+| Four-state power cycle (own check) | top outputs known | known through reset and a power cycle with slice outputs forced unknown; replies correct after | `make checks`, 87eb761 |
 
 ## Closed and open
 
 Closed: specification and interface, the design review table, Murphi models of
 the combining protocol (`make model`), the full RTL of both levels, the
-self-checking testbench (eleven runs, all passing), constraints of both levels
-by mode, the slice flow through placement with scan swap and stitching, the
-top's floorplan and placement, the floorplan check.
+self-checking testbench (twelve runs, all passing), constraints of both levels
+by mode, the slice flow through placement with scan swap and stitching by
+clock gate, the slice's clock tree step, the top's floorplan and placement,
+the floorplan, placement, scan, clamp and four-state checks.
 
-Open, each listed in `signoff/pending` or `tb/pending` once a full run exists:
-clock trees, routing and GDS of both levels, hand-off views, the full
-`signoff run` of both levels, flat timing across the levels, the scan shift
-and four-state power-cycle simulations, the clamp check, the IR drop split by
-level, and the top's timing (request bus to the slices and clamp enable
-fan-out, being fixed in the RTL).
+Open: routing and GDS of both levels, hand-off views from the routed slice,
+the full `signoff run` of both levels (its misses will stand in
+`signoff/pending`), flat timing across the levels, the scan and four-state
+checks on the final netlists, the IR drop split by level, the top's clock tree
+balanced to the slice latency, and the top's own power grid (M6 straps and
+straps by domain).
 
 ## Known weaknesses
 
@@ -71,6 +77,15 @@ These were found by runs, probes and reasoning and are not yet settled.
 - The slice's load starvation rule (a load that has waited 16 cycles wins its
   bank) can't be reached from the top's ports, because loads and requests never
   overlap. Its branch stays uncovered and its mutants survive.
+- Seven mutants survive, each worked through and found invisible at the ports
+  under the specification: the load FIFO's fill term and the urgent-load
+  register (the load FIFO never waits), the table-empty term of `idle` (a
+  one-cycle glitch that the top's four-edge rule ignores), the load skid's
+  hold case (credits never run out at one record a cycle), the ring transfer
+  register's reset (the first capture after a core reset is never trusted),
+  the held closing entry in the cycle after an offer (no grant can come then)
+  and one row-1 write enable (the stray write lands on a slot being filled and
+  is overwritten before it is read).
 - `rep_grant` still reaches about 60 slice flops (table valid bits, request
   pop, `close_entry`, beat counter) through 3 to 6 gate levels; only the output
   register was brought to one gate.
@@ -107,8 +122,10 @@ The test command, which CI runs, is
     make test
 
 It runs `.ci/run`: `signoff run --only lock,design,bench,mutants` on both
-levels, the slice flow through placement, the floorplan and scan check (and its
-failing case), early sign-off of the placed slice and of the top's synthesized
-netlist. Other targets: `make bench`, `make mutants`, `make model`,
-`make slice-place`, `make slice-views`, `make top-place`, `make early`.
+levels, the slice flow through placement with its placed checks, the floorplan
+and scan check and the placed-fault case, early sign-off of the placed slice
+and of the top's synthesized netlist, and the project's own checks (scan
+shift, clamps, four-state power cycle), each with its failing case. Other targets: `make bench`, `make mutants`, `make model`,
+`make slice-place`, `make slice-views`, `make top-place`, `make early`,
+`make checks`, and `make -C flow slice-cts` or `slice-route`.
 Builds go to `build/`.
