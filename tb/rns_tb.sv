@@ -274,7 +274,7 @@ module rns_tb;
   longint     load_first_edge  = -1;
   longint     load_final_edge  = -1;
 
-  // ------------------------------------------------------------------ helpers
+  // ------------------------------------------------------------------ utility tasks
 
   function automatic bit reset_busy();
     return !rst_n || edge_count <= reset_rise + RESET_HOLD;
@@ -771,7 +771,7 @@ module rns_tb;
   endfunction
 
   // ==========================================================================
-  // Program helpers
+  // Program utility tasks
   // ==========================================================================
 
   // The program resumes just after each edge, so it always sees the edge

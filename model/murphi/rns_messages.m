@@ -95,7 +95,7 @@ var
   out_queue       : array[0..OUT_DEPTH-1] of packet_t;
 
 -- ============================================================================
--- Helpers
+-- Functions
 -- ============================================================================
 
 function PeerLoad(p: peer_t): 0..WINDOW * NODE_COUNT;
