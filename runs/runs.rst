@@ -88,6 +88,17 @@ banks.
      - not run
      - 10,435 (with taps, tree and hold buffers)
      - ``s5_s6_slice_cts.rst``
+   * - S7
+     - rns_slice
+     - 75eee76 (separate build, same as S6)
+     - global route, repair not finished
+     - -181.0
+     - -84,000
+     - -252 before repair
+     - 0
+     - not run
+     - not kept
+     - ``s7_slice_global_route.rst``
    * - T1
      - rns_top
      - RTL 077715b, flow ec9ff31

@@ -49,7 +49,8 @@ Every figure names the run that produced it; runs are listed in
 | Clock 800 MHz at SS with OCV, hold at FF | met on the routed layout | not run | |
 | Static IR drop | 3% at 1.25 times the workload | not run | |
 | DRC, LVS, antenna | clean | not run | |
-| Slice clock tree, SS setup and FF hold | met | setup +1.4 ps, hold +5.0 ps after the tree step (ideal parasitics) | S6, 75eee76 |
+| Slice clock tree, SS setup and FF hold | met | setup +1.4 ps, hold +5.0 ps after the tree step (placement parasitics) | S6, 75eee76 |
+| Slice global route | no overflow, timing met | overflow 0, usage 25%; setup -181 ps after repair (rep_grant paths), hold -252 ps at bank 1 inputs before repair | S7, 75eee76 |
 | Slice outputs clamped (own check) | every one | 2,288 of 2,288 on the top's synthesized netlist | `make checks`, 87eb761 |
 | Scan shift through every chain (own check) | every chain | 8 of 8 slice chains, 927 or 928 flops, on the placed slice | `make checks`, 87eb761 |
 | Four-state power cycle (own check) | top outputs known | known through reset and a power cycle with slice outputs forced unknown; replies correct after | `make checks`, 87eb761 |
@@ -88,7 +89,13 @@ These were found by runs, probes and reasoning and are not yet settled.
   is overwritten before it is read).
 - `rep_grant` still reaches about 60 slice flops (table valid bits, request
   pop, `close_entry`, beat counter) through 3 to 6 gate levels; only the output
-  register was brought to one gate.
+  register was brought to one gate. With global-route parasitics these paths
+  miss setup by 181 ps after repair (S7). Registering the grant at the pin
+  (12 edges of latency, the limit) or giving the grant a larger share of the
+  period inside the slice would change the plan and needs a review first.
+- With global-route parasitics the bank inputs miss hold by up to 252 ps
+  (S7), so the bank clock pins arrive late; they are still on the tree that
+  the tree builder makes for macros.
 - The top's own logic maps to 18,063 cells against the planned 16,000, most of
   it the reply merge (14,247 placed).
 - The placed slice leaves its north-west and north-east corners empty and packs
