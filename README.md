@@ -132,7 +132,9 @@ It runs `.ci/run`: `signoff run --only lock,design,bench,mutants` on both
 levels, the slice flow through placement with its placed checks, the floorplan
 and scan check and the placed-fault case, early sign-off of the placed slice
 and of the top's synthesized netlist, and the project's own checks (scan
-shift, clamps, four-state power cycle), each with its failing case. Other targets: `make bench`, `make mutants`, `make model`,
+shift, clamps, four-state power cycle), each with its failing case. A run of
+commit 3bfeea9 from a clean clone with an empty HOME passed in 1,340 s on
+this machine. Other targets: `make bench`, `make mutants`, `make model`,
 `make slice-place`, `make slice-views`, `make top-place`, `make early`,
 `make checks`, and `make -C flow slice-cts` or `slice-route`.
 Builds go to `build/`.
