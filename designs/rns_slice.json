@@ -27,6 +27,7 @@
       "rtl/rns_clamp.sv",
       "rtl/rns_req_route.sv",
       "rtl/rns_load_route.sv",
+      "rtl/rns_reply_or.sv",
       "rtl/rns_reply_merge.sv",
       "rtl/rns_ring.sv",
       "rtl/rns_pwr_seq.sv",

@@ -153,16 +153,44 @@ module rns_reply_merge
   assign slice_grant = grant_q;
 
   // ---------------------------------------------------------------- merge
-  logic              merge_valid;
-  logic [WORD_W-1:0] merge_word;
+  // Slice c of the north row stands above slice c + COLUMNS, so each
+  // south-row word is ORed with the word above it first and only column
+  // words travel along the north band. Every link is a module of its own,
+  // because synthesis otherwise regroups the OR across the die.
+  localparam int COLUMNS = SLICES / 2;
 
-  always_comb begin
-    merge_valid = |capture_valid_q;
-    merge_word  = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      merge_word = merge_word | {capture_mask_q[s], capture_data_q[s]};
-    end
+  logic                            merge_valid;
+  logic [WORD_W-1:0]               merge_word;
+  logic [COLUMNS-1:0][WORD_W-1:0]  column_word;
+  logic [1:0][WORD_W-1:0]          half_word;
+
+  assign merge_valid = |capture_valid_q;
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    rns_reply_or #(.WIDTH(WORD_W)) u_link (
+      .a ({capture_mask_q[c], capture_data_q[c]}),
+      .b ({capture_mask_q[c + COLUMNS], capture_data_q[c + COLUMNS]}),
+      .y (column_word[c])
+    );
   end
+
+  rns_reply_or #(.WIDTH(WORD_W)) u_west (
+    .a (column_word[0]),
+    .b (column_word[1]),
+    .y (half_word[0])
+  );
+
+  rns_reply_or #(.WIDTH(WORD_W)) u_east (
+    .a (column_word[2]),
+    .b (column_word[3]),
+    .y (half_word[1])
+  );
+
+  rns_reply_or #(.WIDTH(WORD_W)) u_band (
+    .a (half_word[0]),
+    .b (half_word[1]),
+    .y (merge_word)
+  );
 
   // ---------------------------------------------------------------- output FIFO
   // The port register is the head and store_q holds the other five beats. A

@@ -17,7 +17,7 @@ export PLATFORM         = asap7
 # The slices are hardened blocks: their Liberty view makes them black boxes
 export VERILOG_FILES    = $(addprefix $(RNS_ROOT)/rtl/, \
                             rns_pkg.sv rns_sync.sv rns_reset_sync.sv rns_clamp.sv \
-                            rns_req_route.sv rns_load_route.sv rns_reply_merge.sv \
+                            rns_req_route.sv rns_load_route.sv rns_reply_or.sv rns_reply_merge.sv \
                             rns_ring.sv rns_pwr_seq.sv rns_top.sv)
 export SDC_FILE         = $(RNS_ROOT)/constraints/rns_top.sdc
 export RNS_SDC          = $(SDC_FILE)
@@ -50,6 +50,7 @@ export ADDER_MAP_FILE          =
 export DIE_AREA          = 0 0 620 340
 export CORE_AREA         = 1.35 1.35 618.65 338.65
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL      = $(RNS_FLOW)/rns_top/fastroute.tcl
 export FOOTPRINT_TCL     = $(RNS_FLOW)/rns_top/pins.tcl
 export POST_FLOORPLAN_TCL = $(RNS_FLOW)/scripts/scan_swap.tcl
 

@@ -122,6 +122,8 @@ proc stitch {band head} {
   return $previous
 }
 
+source $::env(RNS_FLOW)/scripts/global_place_edge.tcl
+
 # ---------------------------------------------------------------- flops by clock
 set core_flops {}
 set ring_flops {}
