@@ -229,9 +229,11 @@ that many slots. The packet arbiter serves the slices with a non-empty queue in
 round-robin order, and an empty queue is bypassed so that a captured pulse can
 be granted on the next edge. It grants one beat per cycle to one slice until
 the packet's beats are all granted, and then starts the next packet on the next
-cycle without a bubble. The OR of the eight capture registers is written into
-the output FIFO, whose head register drives ``rep_valid``, ``rep_data`` and
-``rep_mask``.
+cycle without a bubble. The capture registers are ORed by column first (slice
+c with slice c + 4 below it), then the four column words pairwise, and the
+result is written into the output FIFO, whose head register drives
+``rep_valid``, ``rep_data`` and ``rep_mask``. Each link of the merge is an
+``rns_reply_or`` module, which keeps the grouping through synthesis.
 
 5 Pipeline and latency
 ======================
@@ -418,17 +420,17 @@ Width                 12 + 4 x 140 + 3 x 12 + 12 = 620 um
 Height                12 + 140 + 12 + 140 + 36 = 340 um
 ====================  ===============================================
 
-The slice origins (lower-left corners, in um) are listed below. The order runs
-west to east along the top row and back along the bottom row, so that the scan
-chains through the slices end near the south edge.
+The slice origins (lower-left corners, in um) are listed below. Both rows run
+west to east, so that slice c + 4 stands below slice c and each column's two
+reply words can be merged before they reach the band.
 
 ===========  ==========  ===========  ==========
 Slice        Origin      Slice        Origin
 ===========  ==========  ===========  ==========
-u_slice0     (12, 164)   u_slice4     (468, 12)
-u_slice1     (164, 164)  u_slice5     (316, 12)
-u_slice2     (316, 164)  u_slice6     (164, 12)
-u_slice3     (468, 164)  u_slice7     (12, 12)
+u_slice0     (12, 164)   u_slice4     (12, 12)
+u_slice1     (164, 164)  u_slice5     (164, 12)
+u_slice2     (316, 164)  u_slice6     (316, 12)
+u_slice3     (468, 164)  u_slice7     (468, 12)
 ===========  ==========  ===========  ==========
 
 The north band (620 x 36 um = 22,320 um2) holds the request skid registers,

@@ -16,7 +16,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
                                 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(RNS_FLOW)/scripts/post_cts.tcl
+export POST_CTS_TCL           = $(RNS_FLOW)/scripts/post_cts_top.tcl
 export HOLD_SLACK_MARGIN      = 5
 
 # The tree before repair is kept for the latency report
@@ -28,6 +28,9 @@ export CTS_SNAPSHOTS          = 1
 
 # Signals route up to M7; M8 and M9 carry the mesh
 export MIN_ROUTING_LAYER = M2
+
+# Repair after global routing keeps the slice's margins for detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(RNS_FLOW)/scripts/route_margins.tcl
 
 # ============================================================================
 # Final report and GDS
