@@ -492,12 +492,21 @@ synchronous reset or none, because the kit's scan flop has no asynchronous
 reset.
 
 The slice builds its own clock tree from its ``core_clk`` pin on the north edge.
-Its insertion delay is published in its timing view. The top's tree drives
-every top ``core_clk`` register, port registers included, to one target, which
-is the arrival at the slice clock pins plus that published latency. The port
-registers then stay within 62 ps of their mean arrival. A top register on a
-slice path that was delayed alone would leave the ``rep_`` output registers
-more than 62 ps from the rest.
+Its insertion delay is published in its timing view as a minimum and a maximum
+clock tree path. The top's tree delivers one arrival to all eight slice clock
+pins, and drives every top ``core_clk`` register, port registers included, to
+one target, which is that arrival plus the middle of the two published paths.
+The slice's own port registers sit near that middle, so the top registers on
+either side of a slice boundary share an edge. The port registers then stay
+within 62 ps of their mean arrival. A top register on a slice path that was
+delayed alone would leave the ``rep_`` output registers more than 62 ps from
+the rest.
+
+The capture registers beside each slice take their clock from that slice's own
+clock feed, through a trunk and leaf buffers of their own with delay buffers
+ahead of them, at the same target. A capture register and the slice register
+that launches its data are then a few micrometres and a few picoseconds
+apart, which the top's general tree could not hold across the die.
 
 Three crossings are asynchronous. ``rst_n`` enters through the three-flop
 ``rns_reset_sync``. The ring-to-core transfer uses a four-phase handshake with a

@@ -10,3 +10,10 @@ set ::env(SETUP_SLACK_MARGIN) 20
 set ::env(HOLD_SLACK_MARGIN)  15
 set ::env(SLEW_MARGIN)        20
 set ::env(CAP_MARGIN)         20
+
+# At the top, 30 passes of the global router still left 31 overflowed edges
+# on M4 and M6 at the band centre, where the four column words meet the
+# output FIFO (run T4), so they are handed to detailed routing
+if {$::env(DESIGN_NAME) eq "rns_top"} {
+  set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
+}
