@@ -24,6 +24,69 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "cts_balance: spacing rule taken off $cleared clock nets"
 
+# ---------------------------------------------------------------- sinks on branch nets
+# The tree builder can leave a register on a net that also drives the next
+# level's buffers. Behind 16 buffer inputs its clock slew reached 167 ps
+# against 60 (run S10), so each such register moves to the nearest leaf
+# buffer below it.
+proc rns_leaf_output {inst} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return NULL
+  }
+  set registers 0
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal] && [regexp {^(DFF|SDF|ASYNC|DHL|DLL)} [[[$load getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  return [expr {$registers ? [$output getNet] : "NULL"}]
+}
+
+set moved 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaves {}
+  set registers {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDF|ASYNC|DHL|DLL)} $master]} {
+      lappend registers $load
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set leaf [rns_leaf_output $inst]
+      if {$leaf ne "NULL"} {
+        lappend leaves [list $inst $leaf]
+      }
+    }
+  }
+  if {![llength $leaves] || ![llength $registers]} {
+    continue
+  }
+  foreach load $registers {
+    lassign [[$load getInst] getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf buffer leaf_net
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $leaf_net]
+      }
+    }
+    puts "cts_balance: [[$load getInst] getName] from [$net getName] to [[lindex $best 1] getName]"
+    $load disconnect
+    $load connect [lindex $best 1]
+    incr moved
+  }
+}
+puts "cts_balance: $moved registers moved from branch nets to leaf buffers"
+
 # ---------------------------------------------------------------- balance
 # The tree builder balances the ungated register tree against the inputs of
 # the clock gates, not against the flops behind them. The reply buffer's
