@@ -58,7 +58,7 @@ include scripts/signoff_scripts.mk
 # sign-off does not stop the rest, and the target fails at the end.
 .PHONY: signoff
 signoff:
-	$(MAKE) -C flow slice-finish slice-views
+	$(MAKE) -C flow slice-eco slice-views
 	-$(SIGNOFF) run signoff/rns_slice.toml -j $(JOBS) > $(BUILD)/signoff_slice.log 2>&1; tail -3 $(BUILD)/signoff_slice.log
 	$(MAKE) -C flow top-finish top-views
 	-$(SIGNOFF) run signoff/rns_top.toml -j $(JOBS) > $(BUILD)/signoff_top.log 2>&1; tail -3 $(BUILD)/signoff_top.log

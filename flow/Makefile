@@ -22,7 +22,7 @@ SLICE_OUT := $(BUILD)/rns_slice/results/asap7/rns_slice/base
 TOP_OUT   := $(BUILD)/rns_top/results/asap7/rns_top/base
 OPENROAD   = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish slice-eco
 .PHONY: slice-views slice-check slice-report
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-views top-report top-clock
 .PHONY: clean-slice clean-top
@@ -72,6 +72,14 @@ slice-route: slice-cts
 
 slice-finish: slice-route
 	$(SLICE) finish
+	$(STAMPS) rns_slice save
+
+# Threshold-voltage swaps on the routed slice for its last timing misses,
+# then the final report and the GDS again. The swaps run once per route.
+slice-eco: slice-finish
+	test $(SLICE_OUT)/6_0_eco.done -nt $(SLICE_OUT)/5_route.odb || \
+	  { $(SLICE) run RUN_SCRIPT=$(CURDIR)/scripts/final_eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	    $(SLICE) do-6_report do-gds && touch $(SLICE_OUT)/6_0_eco.done; }
 	$(STAMPS) rns_slice save
 
 # Abstract for the top: one LEF and one Liberty a corner, each corner in a
