@@ -8,6 +8,7 @@
 # the functional mode with the routed parasitics at both corners.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
+
 # read_spef -corner stops with a segmentation fault here; one read serves
 # both corners, as in the flow's final report
 read_spef $::env(RESULTS_DIR)/6_final.spef
@@ -16,8 +17,10 @@ set ::env(SIGNOFF_MODE) func
 source $::env(RNS_SDC)
 set_propagated_clock [all_clocks]
 
+# ---------------------------------------------------------------- flavours
 set setup_margin 8.0
 set hold_margin  4.0
+
 proc flavour {inst step} {
   set order {R L SL}
   set name [[$inst getMaster] getName]
@@ -29,12 +32,6 @@ proc flavour {inst step} {
     return ""
   }
   return [[ord::get_db] findMaster $base[lindex $order $index]]
-}
-
-# Worst slack in ps over both corners; sta::worst_slack_cmd min crashes here
-proc worst {kind} {
-  set path [lindex [find_timing_paths -path_delay $kind -group_path_count 1] 0]
-  return [get_property $path slack]
 }
 
 # Instances along a path, clock gates and registers left out
@@ -76,6 +73,7 @@ proc path_delays {path} {
   return $delays
 }
 
+# ---------------------------------------------------------------- swaps
 # The plan comes from one timing query before any swap: after a swap, this
 # OpenSTA build stops with a segmentation fault on the next hold query, so
 # the result is read in a session of its own (the final report).
