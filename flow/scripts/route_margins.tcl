@@ -14,6 +14,12 @@ set ::env(CAP_MARGIN)         20
 # At the top, 30 passes of the global router still left 31 overflowed edges
 # on M4 and M6 at the band centre, where the four column words meet the
 # output FIFO (run T4), so they are handed to detailed routing
+#
+# The top's repair after global routing is left out: repair_design worked
+# through about 1,000 of its 30,000 nets every five minutes on the congested
+# route (run T4). Its tree was repaired after the clock tree step, and
+# sign-off reads what detailed routing leaves.
 if {$::env(DESIGN_NAME) eq "rns_top"} {
   set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
+  set ::env(SKIP_INCREMENTAL_REPAIR) 1
 }
