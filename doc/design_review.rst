@@ -2,7 +2,7 @@
 Remote Node Server Design Review
 =================================
 
-:RTL state: frozen at commit f6fed17
+:RTL state: frozen at commit f6fed17, changed once since at 8d3b7bc (reply merge by column, finding L1)
 
 1 Findings
 ==========
@@ -12,8 +12,9 @@ reviewers who had no part in it. They worked concrete cases through the plan
 and reported only faults that they could show. Findings R1 to R8 come from that
 design review. Findings C1 to C5 come from the second design review, which
 found them by a second reading of the plan. Every one of these is fixed in the
-specification. Finding L1 comes from the first global route of the top and is
-open: its fix changes the plan and waits for a review of its own.
+specification. Finding L1 comes from the first global route of the top. Its
+fix changes the merge order and the global router's layer range, and it took
+the top's overflow from 129,830 to 31 (run T4).
 
 The findings are listed below with their failing case, severity and fix.
 
@@ -70,16 +71,16 @@ C5     medium    After a core reset alone the ring reads      The ring-to-core t
                  ``serve_enable`` set, but the core copy is   pause, and the core copy is valid after
                  0 and requests stay blocked until software   its second capture since the reset.
                  writes it again.
-L1     high      The top's global route overflows (129,830    Open. The numbers call for two changes,
-                 in the router's own total after 10           neither yet reviewed or run through
-                 passes, run T3), nearly all on the reply     detailed routing: give the router M7 over
-                 merge. The router gives M7 no capacity over  the slices, and merge the replies by
-                 the slices (M7 resources 1.58 M with the     column (each bottom slice's word north on
-                 slices, 5.29 M without), so the bottom       M7 over the slice above it, ORed there,
-                 row's 4 x 272 reply bits gather in the       and the four column words chained along
-                 12 um row channel (about 530 horizontal      the band), with every clamp and capture at
-                 tracks, 640 to 680 wires across a cut) and   its slice's pins. A row-wise OR alone
-                 spill over the slices.                       took the overflow to 97,226 (run T3).
+L1     high      The top's global route overflows (129,830    Fixed at 8d3b7bc. M8 stands in the
+                 in the router's own total after 10           router's range with no capacity, which
+                 passes, run T3), nearly all on the reply     gives M7 back over the slices (1.58 M to
+                 merge. The router gives M7 no capacity over  3.13 M resources). Each south-row word is
+                 the slices (M7 resources 1.58 M with the     ORed with the word above it, then the
+                 slices, 5.29 M without), so the bottom       column words pairwise along the band, and
+                 row's 4 x 272 reply bits gather in the       the clamps and captures stand at their
+                 12 um row channel (about 530 horizontal      slice pins. The flow's global route ends
+                 tracks, 640 to 680 wires across a cut) and   at 31 overflowed edges at the band centre
+                 spill over the slices.                       (run T4), handed to detailed routing.
 =====  ========  ===========================================  ===========================================
 
 2 Coverage
@@ -123,6 +124,6 @@ C3     bench runs ``load`` and ``power``, Murphi         all pass; the message m
 C4     bench runs ``order`` and ``resets``               pass, with a receiver that ``rst_n`` does
                                                          not reset
 C5     bench runs ``order`` and ``resets``               pass
-L1     global route of the top, the router's final       open: 129,830 overflow (T3), 97,226 with a
-       congestion table (GRT-0096)                       row-wise OR (T3, not merged)
+L1     global route of the top, the router's final       129,830 overflow (T3), 31 after the fix
+       congestion table (GRT-0096), top bench             (T4); bench 16 of 16 pass at 8d3b7bc
 =====  ================================================  ==============================================

@@ -4,7 +4,7 @@ Remote Node Server Specification
 
 :Design: ``rns_top`` with eight hardened ``rns_slice`` partitions
 :Process: ASAP7, core clock 800 MHz
-:RTL state: frozen at commit f6fed17; a later change needs a reason from a report, a review or a failing test
+:RTL state: frozen at commit f6fed17; changed once since at 8d3b7bc (reply merge by column, design review finding L1); a later change needs a reason from a report, a review or a failing test
 
 1 Function
 ==========

@@ -165,3 +165,25 @@ banks.
      - not run
      - 3,697
      - ``t3_top_route.rst``
+   * - S11
+     - rns_slice
+     - ea1933b and d4d926b (merged at cdfaf84)
+     - GDS, ECO, full sign-off (PASS)
+     - met (sign-off; -4.4 before the ECO)
+     - 0
+     - met (sign-off; -1.4 before the ECO)
+     - 0
+     - 0 router violations, DRC pass
+     - 10,785 with banks (57.3%)
+     - ``s11_slice_route.rst``
+   * - T4
+     - rns_top
+     - 8d3b7bc to c370b07, S10 slice views
+     - global route (31 overflow), detailed routing started
+     - +33.3 at placement (register paths)
+     - not meaningful (ideal clocks at the slice ports)
+     - +5.0 after the tree (flow, placement parasitics)
+     - 31
+     - not run
+     - not recorded
+     - ``t4_top_route.rst``

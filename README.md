@@ -18,84 +18,85 @@ the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 <img src="runs/rns_slice_route.png" width="300" alt="routed slice">
 
-*The routed slice (run S10), metal layers only: four banks on the south edge,
+*The routed slice (run S11), metal layers only: four banks on the south edge,
 the logic in the north band and between the facing bank pairs.*
 
 ## Status
 
-The slice `rns_slice` is routed to GDS (run S10) and has run `signoff` in
-full: 25 checks pass, and two fail, both listed in `signoff/pending` with
-their figures (three clock pins over the typical-corner slew limit, and the
-slice's own `VDD` drop at 0.69% against 0.6%). So the slice is **not signed
-off**. Its setup and hold are met at every corner in both modes.
+The slice `rns_slice` is routed to GDS (run S11) and passes `signoff run
+signoff/rns_slice.toml` in full: **SIGNOFF PASS**, 27 checks passed, none
+pending. Its last two timing misses (-4.4 ps setup, -1.4 ps hold) were closed
+by a threshold-voltage ECO on the routed layout, a flow stage of its own.
 
-The top `rns_top` is synthesized, scan-stitched, placed and has its clock
-tree, but its global route overflows on the reply merge (run T3, design
-review finding L1), so it has no routed layout, no GDS and no views, and
-its `signoff` run fails every layout and timing check for want of
-`6_final.odb`. The fix changes the plan and waits for a review.
+The top `rns_top` is synthesized, scan-stitched, placed, has its clock tree
+and is globally routed with 31 overflowed edges (run T4), down from 129,830
+(run T3) after design review finding L1 was fixed. It has no detailed route
+yet, so no GDS and no views, and its `signoff` run fails every layout and
+timing check for want of `6_final.odb`; each is listed in `signoff/pending`.
+The top was built on the views of the previous slice layout (S10).
 
-The RTL is frozen at commit f6fed17: a later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL is frozen at commit f6fed17 and has changed once since, at 8d3b7bc
+(reply merge by column, for finding L1). A later RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Targets and results
 
 Every figure names the run that produced it; runs are listed in
 [runs/runs.rst](runs/runs.rst). "Sign-off" is `signoff run
-signoff/rns_slice.toml -j 6 --record` on the S10 layout (commit a878c13
-checkout, S10 build).
+signoff/rns_slice.toml -j 5 --record` on the S11 layout (commit cdfaf84).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Reply throughput, hot-node workload | at least 0.98 beat/cycle | 1.00 | sign-off bench |
 | Uncontended latency, request to first beat | at most 12 cycles | 11 | sign-off bench |
-| Coverage, lines and branches over the bench runs | at least 90% each | top 98.6% and 97.3%, no exclusion | `signoff --only coverage`, 8be2f7a |
-| Mutants, slice | 26 of 30 and 14 of 20 | pass | sign-off |
-| Slice setup, SS, 5% OCV, 30 ps, both modes | WNS 0 | +3.4 ps | sign-off, S10 |
-| Slice hold, every corner | 0 | +3.1 ps | sign-off, S10 |
-| Slice port-register skew | within 62.5 ps of the mean | met (S8: 94.8 ps) | sign-off, S10 |
-| Slice clock-pin slew at TT | at most 60 ps | 167 ps on 3 of 7,422 pins (open) | sign-off, S10 |
-| Slice slew, capacitance | Liberty and SDC limits | met (S8: 25 pins over) | sign-off, S10 |
-| Slice DRC, LVS, routing | clean | pass (DRC on 40 of 196 windows, as the tool samples) | sign-off, S10 |
-| Slice equivalence, RTL match, gate-level bench | pass | pass | sign-off, S10 |
-| Slice power at the workload | | 17.5 mW | sign-off, S10 |
-| Slice static IR drop, own share | 0.6% per rail | `VDD` 0.69% (open), `VSS` within | sign-off, S10 |
-| Slice utilization (cells, taps, banks over core) | 56% | 57.3% | `scripts/targets.tcl`, S10 |
-| SLVT share, slice | at most 25% | 10.4% of cells, 7.6% of area | `scripts/targets.tcl`, S10 |
-| Slice clock latency at SS | | 328 to 429 ps, mean 378 ps | `scripts/targets.tcl`, S10 |
-| Slice cells | nearest 24,000 after synthesis | 25,114 synthesized; 32,497 routed (9,025 buffers, 7,426 registers) | sign-off, S10 |
+| Coverage, lines and branches over the bench runs | at least 90% each | pass, no exclusion (98.6% and 97.3% at 8be2f7a) | `signoff --only coverage`, CI of e88bed2 |
+| Mutants, both levels | the specification's counts | pass | CI of e88bed2 |
+| Slice setup, SS, 5% OCV, 30 ps, both modes | WNS 0 | +3.7 ps (func), +2.6 ns (shift) | sign-off, S11 |
+| Slice hold, every corner | 0 | +3.9 ps (FF) | sign-off, S11 |
+| Slice port-register skew | within 62.5 ps of the mean | met | sign-off, S11 |
+| Slice clock-pin slew at TT | at most 60 ps | met (S10: 167 ps on 3 pins) | sign-off, S11 |
+| Slice slew, capacitance | Liberty and SDC limits | met | sign-off, S11 |
+| Slice DRC, LVS, routing | clean | pass (DRC on 40 of 196 windows, as the tool samples) | sign-off, S11 |
+| Slice equivalence, RTL match, gate-level bench | pass | pass | sign-off, S11 |
+| Slice static IR drop, own share | 0.6% per rail | `VDD` 0.26%, `VSS` 0.45% (S10: `VDD` 0.69%) | sign-off, S11 |
+| Slice utilization (cells, taps, banks over core) | 56% | 57.3% | `make targets-report`, S11 |
+| SLVT share, slice | at most 25% | 10.4% of cells, 7.6% of area | `make targets-report`, S11 |
+| Slice clock latency at SS | | 361 to 456 ps, mean 404 ps | `make targets-report`, S11 |
+| Slice cells | nearest 24,000 after synthesis | 25,114 synthesized; 32,299 routed (8,820 buffers, 7,426 registers) | S11 |
 | Top's own cells after synthesis | 16,000 planned | 18,063 | T1 |
-| Top global route | no overflow | 129,830 (open, finding L1) | T3 |
-| Top setup, hold, IR, DRC, LVS | met and clean | not run (no routed top) | |
-| Top clock balanced to slice latency (R7) | within 62 ps of the mean | 255 ps late at SS with placed views; not judged on routed views | T3 |
-| Scan shift, slice | every chain | 8 of 8 chains, 7,422 flops | `make checks`, S10 |
-| Scan shift, nine top chains | every chain | 9 of 9 on the top's clock-tree netlist with a routed slice | own check, T3 database |
-| Slice outputs clamped | every one | 2,288 of 2,288 on the synthesized top; 2,208 on the placed top (80 behind a placement buffer, open) | `make checks`; T3 database |
-| Four-state, slice reset | control outputs known | pass on the routed slice | `make checks`, S10 |
-| Four-state, top power cycle | top outputs known, served after | pass (synthesized top, routed slice) | `make checks`, S10 |
+| Top global route | no overflow | 31 after 30 passes (T3: 129,830) | T4 |
+| Top hold after the tree | 0 | +5.0 ps with 2,659 buffers (flow, placement parasitics) | T4 |
+| Top setup, hold, IR, DRC, LVS at sign-off | met and clean | not run (no routed top) | |
+| Top clock balanced to slice latency (R7) | within 62 ps of the mean | slice pins within 36 ps; top registers 750 to 948 ps at SS against a target of 858 ps (placement parasitics) | T4 |
+| Scan shift, slice | every chain | 8 of 8 chains, 7,422 flops | `make checks`, S11 |
+| Scan shift, nine top chains | every chain | 9 of 9 on the T3 clock-tree netlist; not rerun on T4 | own check, T3 database |
+| Slice outputs clamped | every one | 2,288 of 2,288 on the synthesized top; the T4 flow keeps the pin-to-clamp nets out of repair | `make checks`; T4 |
+| Four-state, slice reset | control outputs known | pass on the routed slice | `make checks`, S11 |
+| Four-state, top power cycle | top outputs known, served after | pass (synthesized top, routed S10 slice) | `make checks`, S10 |
 | Flat timing across both levels | met | not run (no routed top) | |
 | IR drop split by level | 3% per rail at 1.25 times the workload | not run on routed layouts | |
 
 ## Closed and open
 
-Closed: specification, interface and design review (findings R1 to R8 and
-C1 to C5 fixed), Murphi models, the RTL of both levels and its freeze, the
-self-checking testbench with coverage above 90%, constraints by mode, the
-slice flow to GDS with its tree balance step, the slice's views (LEF and one
-Liberty a corner, each from its own session, from the routed slice), the
-top's scan stitching, grid by domain and clock tree step, and the project's
-own checks, each with its failing case.
+Closed: specification, interface and design review (findings R1 to R8, C1
+to C5 and L1 fixed), Murphi models, the RTL of both levels and its freeze,
+the self-checking testbench with coverage above 90%, constraints by mode,
+the slice flow to GDS with its tree balance and ECO stages and its sign-off,
+the slice's views (LEF and one Liberty a corner, each from its own session,
+from the routed slice), the top's scan stitching, grid by domain, clock tree
+balance and global route, and the project's own checks, each with its
+failing case.
 
 Open, with the runs that show them:
 
-- Slice: three clock pins over 60 ps at TT and the `VDD` drop (S10, in
-  `signoff/pending`).
-- Top: the reply merge overflows global routing (T3, finding L1); until it
-  routes, the top's GDS, views, flat timing, IR split, its clock balance to
-  the slice latency (R7) and its sign-off stay open.
-- Top: 80 slice outputs pass a placement buffer before their clamp on the
-  placed top (T3 database); the nets between the slice pins and the clamps
-  must be kept out of repair.
+- Top: detailed routing, GDS, views, flat timing, IR split and sign-off
+  (T4). Its global route leaves 31 overflowed edges at the band centre.
+- Top: the register tree spreads over about 200 ps at SS (T4); the
+  captures have their own clocks, but the rest of the top does not.
+- Top: it was built on the S10 slice views; the S11 views put the slice's
+  clock tree paths about 22 ps later, so its tree targets need the next run.
+- Top: the flow's repair after global routing is left out, because it was
+  too slow on the congested route (T4).
 
 ## Known weaknesses
 
@@ -104,23 +105,27 @@ Open, with the runs that show them:
   overlap, and the load router's spare skid entry is never used. Both stay
   uncovered (coverage 98.6% of lines, 97.3% of branches) and their mutants
   survive.
-- Seven mutants survive, each worked through and found invisible at the ports
-  under the specification: the load FIFO's fill term and the urgent-load
-  register (the load FIFO never waits), the table-empty term of `idle` (a
-  one-cycle glitch that the top's four-edge rule ignores), the load skid's
-  hold case (credits never run out at one record a cycle), the ring transfer
-  register's reset (the first capture after a core reset is never trusted),
-  the held closing entry in the cycle after an offer (no grant can come then)
-  and one row-1 write enable (the stray write lands on a slot being filled and
-  is overwritten before it is read).
-- The slice's 15 ps hold margin after global routing cost 4,844 hold buffers
-  (S9 needed 526 at 5 ps); a margin only on the paths that lose hold in
-  detailed routing would save most of them.
+- Six mutants survive in the CI run of e88bed2, each at a site worked
+  through before and found invisible at the ports under the specification:
+  the load FIFO's fill term and the urgent-load register (the load FIFO never
+  waits), the table-empty term of `idle` (a one-cycle glitch that the top's
+  four-edge rule ignores), the load skid's hold case (credits never run out
+  at one record a cycle), the ring transfer register's reset (the first
+  capture after a core reset is never trusted) and the held head entry in the
+  cycle after an offer (no grant can come then). The row-1 write enable that
+  survived before was not drawn in this run, since the top's RTL change
+  changed the draw.
+- The slice's 15 ps hold margin after global routing cost 1,496 hold buffers
+  in S11 (4,844 in S10, 526 in S9 at 5 ps); a margin only on the paths that
+  lose hold in detailed routing would save most of them.
 - Detailed routing of the slice takes about 53 minutes and 15 to 19 GB at 8
   threads.
-- A repair on the routed slice was tried and stopped: its incremental detailed
-  route reached over a million violations (S8 record). The flow has no
-  routed-layout repair stage yet.
+- The routed-layout ECO swaps threshold-voltage flavours only. A repair with
+  new buffers on the routed slice was tried and stopped: its incremental
+  detailed route reached over a million violations (S8 record).
+- In this OpenROAD build, `read_spef -corner` and a hold query after a cell
+  swap stop with a segmentation fault, so the ECO reads one SPEF for both
+  corners and plans its swaps from a single query; sign-off judges the result.
 - The IR split script takes its power from a 0.2 toggle rate, not from the
   workload's activity.
 - `scan_out` is unknown after reset in functional operation, because each
@@ -156,8 +161,8 @@ both levels, the slice flow through placement with its placed checks, the
 floorplan and scan check and the placed-fault case, early sign-off of the
 placed slice and of the top's synthesized netlist, and the project's own
 checks (slice scan shift, clamps, four-state power cycle and slice reset),
-each with its failing case. A run of commit aa622b7 from a clean clone with
-an empty HOME passed in 1,406 s on this machine; the nine-chain top scan is
+each with its failing case. A run of commit e88bed2 from a clean clone with
+an empty HOME passed in 1,333 s on this machine; the nine-chain top scan is
 left out there with a notice, since CI does not place the top.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs
@@ -165,6 +170,6 @@ left out there with a notice, since CI does not place the top.
 targets report with their failing cases; it runs outside CI and takes several
 hours. Other targets: `make bench`, `make mutants`, `make model`,
 `make -C flow slice-place`, `slice-cts`, `slice-route`, `slice-finish`,
-`slice-views`, `top-place`, `top-cts`, `top-route`, `top-finish`,
+`slice-eco`, `slice-views`, `top-place`, `top-cts`, `top-route`, `top-finish`,
 `top-views`, `make early`, `make checks`, `make flat-timing`, `make ir-split`
 and `make targets-report`. Builds go to `build/`.
