@@ -3,15 +3,15 @@ rns_slice,bench_reply_beats_per_cycle,1
 rns_slice,bench_uncontended_latency_cycles,11
 rns_slice,bench_workload_window_end_ns,8028.1
 rns_slice,bench_workload_window_start_ns,4903.1
-rns_slice,cell_area_um2,5106.06
+rns_slice,cell_area_um2,5095.14
 rns_slice,core_area_um2,18827.7
 rns_slice,die_area_um2,19600
 rns_slice,excepted_endpoints,0
 rns_slice,exceptions,2
-rns_slice,hold_slack_ns,0.00309
+rns_slice,hold_slack_ns,0.003896
 rns_slice,period_ns,1.25
-rns_slice,power_mw,17.5348
-rns_slice,setup_slack_ns,0.003406
+rns_slice,power_mw,17.5421
+rns_slice,setup_slack_ns,0.003709
 rns_slice,synth_cells,25114
 rns_slice,timed_endpoints,31394
-rns_slice,wire_length_um,273492
+rns_slice,wire_length_um,273991

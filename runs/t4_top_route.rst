@@ -51,7 +51,10 @@ pin-to-clamp nets are kept out of repair::
     global_place_edge: 2288 clamps and 1997 capture flops at the slice pins
 
 The other 179 capture flops take their data through a gate and were left
-where the placer put them. A global route of the placed top with 10 passes
+where the placer put them. ``scripts/check_clamps.py`` on the netlist after
+the tree found 2,269 of 2,288 slice outputs clamped: 17 ``scan_out`` links
+still pass a placement buffer ahead of their clamp, although their nets are
+marked don't-touch, and repair resized 2 clamps to AND2x4. Both stay open. A global route of the placed top with 10 passes
 ended at 1,094 overflowed edges, against 129,830 for T3 after the same 10.
 
 Clock tree

@@ -43,7 +43,8 @@ from a report, a review or a failing test.
 
 Every figure names the run that produced it; runs are listed in
 [runs/runs.rst](runs/runs.rst). "Sign-off" is `signoff run
-signoff/rns_slice.toml -j 5 --record` on the S11 layout (commit cdfaf84).
+signoff/rns_slice.toml -j 5 --record` on the S11 layout (commit cdfaf84);
+its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,6 +59,7 @@ signoff/rns_slice.toml -j 5 --record` on the S11 layout (commit cdfaf84).
 | Slice slew, capacitance | Liberty and SDC limits | met | sign-off, S11 |
 | Slice DRC, LVS, routing | clean | pass (DRC on 40 of 196 windows, as the tool samples) | sign-off, S11 |
 | Slice equivalence, RTL match, gate-level bench | pass | pass | sign-off, S11 |
+| Slice power at the workload | | 17.5 mW | sign-off, S11 |
 | Slice static IR drop, own share | 0.6% per rail | `VDD` 0.26%, `VSS` 0.45% (S10: `VDD` 0.69%) | sign-off, S11 |
 | Slice utilization (cells, taps, banks over core) | 56% | 57.3% | `make targets-report`, S11 |
 | SLVT share, slice | at most 25% | 10.4% of cells, 7.6% of area | `make targets-report`, S11 |
@@ -70,7 +72,7 @@ signoff/rns_slice.toml -j 5 --record` on the S11 layout (commit cdfaf84).
 | Top clock balanced to slice latency (R7) | within 62 ps of the mean | slice pins within 36 ps; top registers 750 to 948 ps at SS against a target of 858 ps (placement parasitics) | T4 |
 | Scan shift, slice | every chain | 8 of 8 chains, 7,422 flops | `make checks`, S11 |
 | Scan shift, nine top chains | every chain | 9 of 9 on the T3 clock-tree netlist; not rerun on T4 | own check, T3 database |
-| Slice outputs clamped | every one | 2,288 of 2,288 on the synthesized top; the T4 flow keeps the pin-to-clamp nets out of repair | `make checks`; T4 |
+| Slice outputs clamped | every one | 2,288 of 2,288 on the synthesized top; 2,269 on the T4 clock-tree netlist (17 `scan_out` links behind a placement buffer, 2 clamps resized to AND2x4; open) | `make checks`; `scripts/check_clamps.py` on T4 |
 | Four-state, slice reset | control outputs known | pass on the routed slice | `make checks`, S11 |
 | Four-state, top power cycle | top outputs known, served after | pass (synthesized top, routed S10 slice) | `make checks`, S10 |
 | Flat timing across both levels | met | not run (no routed top) | |
@@ -97,6 +99,10 @@ Open, with the runs that show them:
   clock tree paths about 22 ps later, so its tree targets need the next run.
 - Top: the flow's repair after global routing is left out, because it was
   too slow on the congested route (T4).
+- Top: on the T4 clock-tree netlist 17 `scan_out` links still pass a
+  placement buffer ahead of their clamp, although their nets are marked
+  don't-touch, and repair resized 2 clamps to AND2x4, which the clamp check
+  rejects. The clamp instances need the same protection.
 
 ## Known weaknesses
 
