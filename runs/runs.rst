@@ -179,7 +179,7 @@ banks.
    * - T4
      - rns_top
      - 8d3b7bc to c370b07, S10 slice views
-     - global route (31 overflow), detailed routing started
+     - global route, stopped at 31 overflow
      - +33.3 at placement (register paths)
      - not meaningful (ideal clocks at the slice ports)
      - +5.0 after the tree (flow, placement parasitics)

@@ -123,11 +123,18 @@ where the column words meet the output FIFO. The congestion reports show
      - 0
      - 31
 
-The stage stopped on that overflow (GRT-0116), so the flow now hands the
-last edges to detailed routing. The repair after global routing was then
-too slow to finish: repair_design worked through about 1,000 of its 30,000
-nets every five minutes. It is left out for the top, and the tree step's
-repair stands.
+The stage stopped on that overflow (GRT-0116). A rerun with
+``-allow_congestion`` got through global routing, but its repair was too slow
+to finish: repair_design worked through about 1,000 of its 30,000 nets every
+five minutes. A third run without the repair stopped again with GRT-0116 at
+line 121 of the flow's ``global_route.tcl``, after the same 31 edges, so the
+stage still ends on the overflow in that path. Detailed routing of the top has
+therefore not run. The next run has to remove the band-centre overflow itself
+(the output FIFO spreads over a wider stretch of the band) rather than pass
+it on.
+
+The nine-chain scan check passes on the T4 clock-tree netlist with the S11
+slice netlist (9 chains, 63,882 flops, 2,179 s).
 
 .. figure:: rns_top_t4_place.png
 

@@ -13,7 +13,9 @@ set ::env(CAP_MARGIN)         20
 
 # At the top, 30 passes of the global router still left 31 overflowed edges
 # on M4 and M6 at the band centre, where the four column words meet the
-# output FIFO (run T4), so they are handed to detailed routing
+# output FIFO (run T4). With -allow_congestion one run went on into repair;
+# the run without repair still stopped on GRT-0116, so the overflow itself
+# remains to be removed.
 #
 # The top's repair after global routing is left out: repair_design worked
 # through about 1,000 of its 30,000 nets every five minutes on the congested

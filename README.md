@@ -29,9 +29,9 @@ pending. Its last two timing misses (-4.4 ps setup, -1.4 ps hold) were closed
 by a threshold-voltage ECO on the routed layout, a flow stage of its own.
 
 The top `rns_top` is synthesized, scan-stitched, placed, has its clock tree
-and is globally routed with 31 overflowed edges (run T4), down from 129,830
-(run T3) after design review finding L1 was fixed. It has no detailed route
-yet, so no GDS and no views, and its `signoff` run fails every layout and
+and its global route ends at 31 overflowed edges (run T4), down from 129,830
+(run T3) after design review finding L1 was fixed. The global-route stage
+still stops on them, so the top has no detailed route yet, so no GDS and no views, and its `signoff` run fails every layout and
 timing check for want of `6_final.odb`; each is listed in `signoff/pending`.
 The top was built on the views of the previous slice layout (S10).
 
@@ -71,7 +71,7 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 | Top setup, hold, IR, DRC, LVS at sign-off | met and clean | not run (no routed top) | |
 | Top clock balanced to slice latency (R7) | within 62 ps of the mean | slice pins within 36 ps; top registers 750 to 948 ps at SS against a target of 858 ps (placement parasitics) | T4 |
 | Scan shift, slice | every chain | 8 of 8 chains, 7,422 flops | `make checks`, S11 |
-| Scan shift, nine top chains | every chain | 9 of 9 on the T3 clock-tree netlist; not rerun on T4 | own check, T3 database |
+| Scan shift, nine top chains | every chain | 9 of 9, 63,882 flops, on the T4 clock-tree netlist with the S11 slice | `make check-scan-top`, T4 |
 | Slice outputs clamped | every one | 2,288 of 2,288 on the synthesized top; 2,269 on the T4 clock-tree netlist (17 `scan_out` links behind a placement buffer, 2 clamps resized to AND2x4; open) | `make checks`; `scripts/check_clamps.py` on T4 |
 | Four-state, slice reset | control outputs known | pass on the routed slice | `make checks`, S11 |
 | Four-state, top power cycle | top outputs known, served after | pass (synthesized top, routed S10 slice) | `make checks`, S10 |
@@ -92,7 +92,8 @@ failing case.
 Open, with the runs that show them:
 
 - Top: detailed routing, GDS, views, flat timing, IR split and sign-off
-  (T4). Its global route leaves 31 overflowed edges at the band centre.
+  (T4). Its global route leaves 31 overflowed edges at the band centre, and
+  the stage stops on them even with `-allow_congestion` set.
 - Top: the register tree spreads over about 200 ps at SS (T4); the
   captures have their own clocks, but the rest of the top does not.
 - Top: it was built on the S10 slice views; the S11 views put the slice's
@@ -167,8 +168,8 @@ both levels, the slice flow through placement with its placed checks, the
 floorplan and scan check and the placed-fault case, early sign-off of the
 placed slice and of the top's synthesized netlist, and the project's own
 checks (slice scan shift, clamps, four-state power cycle and slice reset),
-each with its failing case. A run of commit e88bed2 from a clean clone with
-an empty HOME passed in 1,333 s on this machine; the nine-chain top scan is
+each with its failing case. A run of commit c2c90a4 from a clean clone with
+an empty HOME passed in 1,436 s on this machine; the nine-chain top scan is
 left out there with a notice, since CI does not place the top.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs
