@@ -36,5 +36,51 @@ dict for {index inst} $slices {
   $inst setPlacementStatus LOCKED
 }
 
+# The channels between neighbouring slices of a row get soft placement
+# blockages. Global placement had filled the north row's channels with about
+# 4,200 cells of the reply merge, the output FIFO and the request queues,
+# pulled there between the two rows' pins; a 12 um channel gives them no
+# horizontal exit, and global routing overflowed there (run T4: 31 edges, all
+# in the channel between slices 1 and 2). Soft blockages only keep global
+# placement out: the edge placement, the clock tree and repair may still put
+# buffers there.
+set channels 0
+for {set row 0} {$row < 2} {incr row} {
+  for {set column 0} {$column < 3} {incr column} {
+    set west [dict get $slices [expr {$row * 4 + $column}]]
+    set east [dict get $slices [expr {$row * 4 + $column + 1}]]
+    set box  [$west getBBox]
+    set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] \
+                    [[$east getBBox] xMin] [$box yMax]]
+    $blockage setSoft
+    incr channels
+  }
+}
+puts "macros.tcl: soft placement blockages over $channels channels between slices"
+
+# Each slice output drives one clamp cell. The net and the clamp are kept
+# out of repair from here on: timing-driven global placement had buffered 17
+# slice outputs ahead of their clamps, and repair had resized 2 clamps
+# (run T4).
+set kept 0
+dict for {index inst} $slices {
+  foreach pin [$inst getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set net   [$pin getNet]
+    set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    set clamp [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+    if {$clamp eq "NULL" || [llength [$net getBTerms]] ||
+        ![string match AND2x2_ASAP7_75t_* [[$clamp getMaster] getName]]} {
+      error "macros.tcl: [$inst getName]/[[$pin getMTerm] getName] does not drive one clamp cell"
+    }
+    $net setDoNotTouch 1
+    $clamp setDoNotTouch 1
+    incr kept
+  }
+}
+puts "macros.tcl: $kept slice outputs and their clamps kept out of repair"
+
 set band [expr {[$die yMax] / double($micron) - $margin - 2 * $height - $channel}]
 puts [format "macros.tcl: slices %.2f x %.2f um, north band %.2f um" $width $height $band]

@@ -5,7 +5,8 @@
 # Each slice output meets its clamp, and a reply bit its capture flop, in
 # the rows just north of the pin. The net from the pin to the clamp is kept
 # out of repair, so that no buffer stands ahead of a clamp on the switched
-# side.
+# side; the floorplan's macros.tcl marked them, and this checks again that
+# no buffer stands there.
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set row    [expr {round(0.27 * $micron)}]
@@ -34,7 +35,8 @@ foreach slice [$block getInsts] {
       error "global_place_edge.tcl: [$slice getName]/[[$pin getMTerm] getName] does not drive one clamp"
     }
     set clamp [[lindex $loads 0] getInst]
-    if {![string match u_clamp* [$clamp getName]]} {
+    if {![string match u_clamp* [$clamp getName]] ||
+        ![string match AND2x2_ASAP7_75t_* [[$clamp getMaster] getName]]} {
       error "global_place_edge.tcl: [$slice getName]/[[$pin getMTerm] getName] drives [$clamp getName], not a clamp"
     }
     $net setDoNotTouch 1
