@@ -20,7 +20,8 @@ SLICE_RTL = ["rns_pkg", "rns_clock_gate", "rns_bank", "rns_req_in", "rns_load_in
 
 SLICE_OUTPUTS = {"req_credit": 1, "load_credit": 1, "rep_pending": 1, "rep_single": 1, "rep_valid": 1,
                  "rep_data": 256, "rep_mask": 16, "idle": 1, "scan_out": 8}
-CLAMP = re.compile(r"AND2x2_ASAP7_75t_(R|L|SL)")
+# The clamp is one kit AND2 of any drive: repair may size it
+CLAMP = re.compile(r"AND2x\d+_ASAP7_75t_(R|L|SL)")
 SCAN_OPEN = re.compile(r"OR2x\d+_ASAP7_75t_(R|L|SL)")
 REPEATER = re.compile(r"(BUFx|HB\dx)\w*_ASAP7_75t_(R|L|SL)")
 INVERTER = re.compile(r"(INVx|CKINVDCx)\w*_ASAP7_75t_(R|L|SL)")

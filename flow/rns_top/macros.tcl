@@ -58,10 +58,11 @@ for {set row 0} {$row < 2} {incr row} {
 }
 puts "macros.tcl: soft placement blockages over $channels channels between slices"
 
-# Each slice output drives one clamp cell. The net and the clamp are kept
-# out of repair from here on: timing-driven global placement had buffered 17
-# slice outputs ahead of their clamps, and repair had resized 2 clamps
-# (run T4).
+# Each slice output drives one clamp cell. The net between them is kept out
+# of repair from here on: timing-driven global placement had buffered 17
+# slice outputs ahead of their clamps (run T4). The clamp cells themselves
+# stay open to repair, which may size them to another AND2, since a
+# don't-touch clamp also bars buffering its iso_n enable (RSZ-3006).
 set kept 0
 dict for {index inst} $slices {
   foreach pin [$inst getITerms] {
@@ -72,15 +73,14 @@ dict for {index inst} $slices {
     set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
     set clamp [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
     if {$clamp eq "NULL" || [llength [$net getBTerms]] ||
-        ![string match AND2x2_ASAP7_75t_* [[$clamp getMaster] getName]]} {
+        ![regexp {^AND2x\d+_ASAP7_75t_} [[$clamp getMaster] getName]]} {
       error "macros.tcl: [$inst getName]/[[$pin getMTerm] getName] does not drive one clamp cell"
     }
     $net setDoNotTouch 1
-    $clamp setDoNotTouch 1
     incr kept
   }
 }
-puts "macros.tcl: $kept slice outputs and their clamps kept out of repair"
+puts "macros.tcl: $kept slice-to-clamp nets kept out of repair"
 
 set band [expr {[$die yMax] / double($micron) - $margin - 2 * $height - $channel}]
 puts [format "macros.tcl: slices %.2f x %.2f um, north band %.2f um" $width $height $band]

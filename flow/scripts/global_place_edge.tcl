@@ -36,7 +36,7 @@ foreach slice [$block getInsts] {
     }
     set clamp [[lindex $loads 0] getInst]
     if {![string match u_clamp* [$clamp getName]] ||
-        ![string match AND2x2_ASAP7_75t_* [[$clamp getMaster] getName]]} {
+        ![regexp {^AND2x\d+_ASAP7_75t_} [[$clamp getMaster] getName]]} {
       error "global_place_edge.tcl: [$slice getName]/[[$pin getMTerm] getName] drives [$clamp getName], not a clamp"
     }
     $net setDoNotTouch 1
