@@ -19,6 +19,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(RNS_FLOW)/scripts/post_cts_top.tcl
 export HOLD_SLACK_MARGIN      = 5
 
+# The nets from the slice pins to their clamps are don't-touch. Gate cloning
+# and pin swapping of a clamp reconnect such a net and stop the repair after
+# the tree (ODB-0373 on raw_scan_out[63], run T5); buffering and sizing
+# leave them alone.
+export SKIP_GATE_CLONING      = 1
+export SKIP_PIN_SWAP          = 1
+
 # The tree before repair is kept for the latency report
 export CTS_SNAPSHOTS          = 1
 
