@@ -56,6 +56,46 @@ modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# ---------------------------------------------------------------- crossings
+# The three asynchronous crossings of the specification, section 8 Clocking
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stage"]
+reason = "rst_n enters through the three-flop rns_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.xfer_req_q", "u_ring.core_ack_q"]
+reason = "request and acknowledge of the four-phase ring-to-core handshake, each through an rns_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_pwr_seq.slices_up", "u_req_route.foreign_seen", "u_ring.serving"]
+reason = "the three status bits back to the ring, each a level through rns_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.xfer_data_q"]
+to     = ["u_ring.chip_id", "u_ring.serve_enable"]
+reason = "handshake data, held from before the request toggles until it is acknowledged; the core copies it on the synchronised request"
+
+# ---------------------------------------------------------------- structure
+# The interface specification ignores bits 63 to 28 of a request word
+[[allow]]
+what   = "unread_input"
+names  = [
+          "req0_data[28]", "req0_data[29]", "req0_data[30]", "req0_data[31]", "req0_data[32]", "req0_data[33]", "req0_data[34]", "req0_data[35]", "req0_data[36]",
+          "req0_data[37]", "req0_data[38]", "req0_data[39]", "req0_data[40]", "req0_data[41]", "req0_data[42]", "req0_data[43]", "req0_data[44]", "req0_data[45]",
+          "req0_data[46]", "req0_data[47]", "req0_data[48]", "req0_data[49]", "req0_data[50]", "req0_data[51]", "req0_data[52]", "req0_data[53]", "req0_data[54]",
+          "req0_data[55]", "req0_data[56]", "req0_data[57]", "req0_data[58]", "req0_data[59]", "req0_data[60]", "req0_data[61]", "req0_data[62]", "req0_data[63]",
+          "req1_data[28]", "req1_data[29]", "req1_data[30]", "req1_data[31]", "req1_data[32]", "req1_data[33]", "req1_data[34]", "req1_data[35]", "req1_data[36]",
+          "req1_data[37]", "req1_data[38]", "req1_data[39]", "req1_data[40]", "req1_data[41]", "req1_data[42]", "req1_data[43]", "req1_data[44]", "req1_data[45]",
+          "req1_data[46]", "req1_data[47]", "req1_data[48]", "req1_data[49]", "req1_data[50]", "req1_data[51]", "req1_data[52]", "req1_data[53]", "req1_data[54]",
+          "req1_data[55]", "req1_data[56]", "req1_data[57]", "req1_data[58]", "req1_data[59]", "req1_data[60]", "req1_data[61]", "req1_data[62]", "req1_data[63]",
+]
+reason = "request bits 63 to 28 are reserved and ignored (interface specification, request word)"
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name = "fakeram_256x128"

@@ -39,6 +39,13 @@ export MIN_ROUTING_LAYER = M2
 # Repair after global routing keeps the slice's margins for detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(RNS_FLOW)/scripts/route_margins.tcl
 
+# The global router takes M8 into its range at no capacity (fastroute.tcl),
+# and the detailed router then took the same range: 86 nets ran short
+# stretches on M8 (run T5). Detailed routing ends at M7, with the flow's own
+# progress arguments.
+export DETAILED_ROUTE_ARGS = -bottom_routing_layer M2 -top_routing_layer M7 \
+                             -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+
 # ============================================================================
 # Final report and GDS
 # ============================================================================
