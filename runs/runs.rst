@@ -187,3 +187,25 @@ banks.
      - not run
      - not recorded
      - ``t4_top_route.rst``
+   * - T5
+     - rns_top
+     - 3236758, S11 slice views
+     - final report and GDS, signed off but for DRC
+     - -484.6 (sign-off)
+     - -22,770 (sign-off)
+     - -169.0 at FF (sign-off)
+     - 0
+     - 0 router violations
+     - 4,141
+     - ``t5_top_route.rst``
+   * - T6
+     - rns_top
+     - T5's tree database, the global-route stage with its repair (flow at the next commit)
+     - global route with repair, trial
+     - not judged (flow mode)
+     - not judged
+     - +10.0 (flow, global-route parasitics)
+     - 0
+     - not run
+     - not recorded
+     - ``t5_top_route.rst``

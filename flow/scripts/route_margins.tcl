@@ -11,17 +11,14 @@ set ::env(HOLD_SLACK_MARGIN)  15
 set ::env(SLEW_MARGIN)        20
 set ::env(CAP_MARGIN)         20
 
-# At the top, 30 passes of the global router still left 31 overflowed edges
-# on M4 and M6 at the band centre, where the four column words meet the
-# output FIFO (run T4). With -allow_congestion one run went on into repair;
-# the run without repair still stopped on GRT-0116, so the overflow itself
-# remains to be removed.
-#
-# The top's repair after global routing is left out: repair_design worked
-# through about 1,000 of its 30,000 nets every five minutes on the congested
-# route (run T4). Its tree was repaired after the clock tree step, and
-# sign-off reads what detailed routing leaves.
+# The top's global route ends at no overflow since run T5, and its repair
+# after global routing now runs: T5 left it out (it had been too slow on
+# T4's congested route) and reached sign-off with 1,233 slew misses. A trial
+# of the stage with the repair (run T6, global route only) took about 95
+# minutes: repair_design added 2,069 buffers on 1,217 nets, and hold repair
+# ended at +10 ps with 877 buffers. The top keeps 10 ps margins, since its
+# hold repair after the tree already cost 4,318 buffers at 5 ps.
 if {$::env(DESIGN_NAME) eq "rns_top"} {
-  set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
-  set ::env(SKIP_INCREMENTAL_REPAIR) 1
+  set ::env(SETUP_SLACK_MARGIN) 10
+  set ::env(HOLD_SLACK_MARGIN)  10
 }

@@ -28,12 +28,14 @@ signoff/rns_slice.toml` in full: **SIGNOFF PASS**, 27 checks passed, none
 pending. Its last two timing misses (-4.4 ps setup, -1.4 ps hold) were closed
 by a threshold-voltage ECO on the routed layout, a flow stage of its own.
 
-The top `rns_top` is synthesized, scan-stitched, placed, has its clock tree
-and its global route ends at 31 overflowed edges (run T4), down from 129,830
-(run T3) after design review finding L1 was fixed. The global-route stage
-still stops on them, so the top has no detailed route yet, so no GDS and no views, and its `signoff` run fails every layout and
-timing check for want of `6_final.odb`; each is listed in `signoff/pending`.
-The top was built on the views of the previous slice layout (S10).
+The top `rns_top` is routed to GDS with the slice GDS merged (run T5):
+global routing ends at no overflow, detailed routing at no violation. Its
+`signoff` run passes lock, design, bench, size, gatesim, structure,
+crossings, placement, macros, grid, antenna, lvs, corners, parasitics,
+power, constrained, exceptions, sdc, levels and goals, and fails slack,
+electrical, clocks, ir, routing, equiv and rtl; each is listed in
+`signoff/pending` with its figure and cause. The top is therefore not
+signed off.
 
 The RTL is frozen at commit f6fed17 and has changed once since, at 8d3b7bc
 (reply merge by column, for finding L1). A later RTL change needs a reason
@@ -66,17 +68,23 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 | Slice clock latency at SS | | 361 to 456 ps, mean 404 ps | `make targets-report`, S11 |
 | Slice cells | nearest 24,000 after synthesis | 25,114 synthesized; 32,299 routed (8,820 buffers, 7,426 registers) | S11 |
 | Top's own cells after synthesis | 16,000 planned | 18,063 | T1 |
-| Top global route | no overflow | 31 after 30 passes (T3: 129,830) | T4 |
-| Top hold after the tree | 0 | +5.0 ps with 2,659 buffers (flow, placement parasitics) | T4 |
-| Top setup, hold, IR, DRC, LVS at sign-off | met and clean | not run (no routed top) | |
-| Top clock balanced to slice latency (R7) | within 62 ps of the mean | slice pins within 36 ps; top registers 750 to 948 ps at SS against a target of 858 ps (placement parasitics) | T4 |
+| Top global route | no overflow | 0 after 19 passes (T4: 31, T3: 129,830) | T5 |
+| Top hold after the tree | 0 | +5.0 ps with 4,318 buffers (flow, placement parasitics) | T5 |
+| Top setup, hold at sign-off | 0 | setup -485 ps (SS, 351 endpoints), hold -169 ps (FF, 1,130 endpoints); open | sign-off, T5 |
+| Top slew, capacitance at sign-off | Liberty and SDC limits | 1,233 pins over the slew limit (worst 1.9 ns), 8 over capacitance; open | sign-off, T5 |
+| Top IR drop at sign-off, own share | 1.8% per rail | `VDD` 23.0%, `VSS` 10.1%, `VDDS` 2.1%; open | sign-off, T5 |
+| Top LVS, routing | clean | LVS pass (traced); router violations 0, but 86 nets reach M8; open | sign-off, T5 |
+| Top DRC | clean | see the runs record of T5 | sign-off `--only drc`, T5 |
+| Top power at the workload | | 160.4 mW, the eight slices 140.3 mW of it | sign-off, T5 |
+| Top SLVT share | at most 25% | 15.7% of cells, 15.0% of area | `make targets-report`, T5 |
+| Top clock balanced to slice latency (R7) | within 62 ps of the mean | port registers spread 215 ps at SS (sign-off); all top registers 771 to 1,179 ps at SS on the routed layout; open | sign-off and `make targets-report`, T5 |
 | Scan shift, slice | every chain | 8 of 8 chains, 7,422 flops | `make checks`, S11 |
-| Scan shift, nine top chains | every chain | 9 of 9, 63,882 flops, on the T4 clock-tree netlist with the S11 slice | `make check-scan-top`, T4 |
-| Slice outputs clamped | every one | 2,288 of 2,288 on the synthesized top; 2,269 on the T4 clock-tree netlist (17 `scan_out` links behind a placement buffer, 2 clamps resized to AND2x4; open) | `make checks`; `scripts/check_clamps.py` on T4 |
+| Scan shift, nine top chains | every chain | 9 of 9, 63,882 flops, on the T4 clock-tree netlist with the S11 slice; the run on the T5 final netlist is recorded in the T5 record | `make check-scan-top`, T4 |
+| Slice outputs clamped | every one | 2,288 of 2,288 on the final T5 netlist | `scripts/check_clamps.py`, T5 |
 | Four-state, slice reset | control outputs known | pass on the routed slice | `make checks`, S11 |
-| Four-state, top power cycle | top outputs known, served after | pass (synthesized top, routed S10 slice) | `make checks`, S10 |
-| Flat timing across both levels | met | not run (no routed top) | |
-| IR drop split by level | 3% per rail at 1.25 times the workload | not run on routed layouts | |
+| Four-state, top power cycle | top outputs known, served after | pass on the final T5 netlist with the routed S11 slice netlist (7 reply beats correct) | `make check-four-state`, T5 |
+| Flat timing across both levels | met | setup -561 ps (func, slow), hold -185 ps (fast, inside u_slice5 from a top register); 10 of 12 items violated | `make flat-timing`, T5 |
+| IR drop split by level | 3% per rail at 1.25 times the workload | `VDD` 41.2% (top cells), `VSS` 21.7%, `VDDS` 8.4% (slice 1.0%, top pins 7.4%), at a 0.2 toggle rate | `make ir-split`, T5 |
 
 ## Closed and open
 
@@ -91,19 +99,24 @@ failing case.
 
 Open, with the runs that show them:
 
-- Top: detailed routing, GDS, views, flat timing, IR split and sign-off
-  (T4). Its global route leaves 31 overflowed edges at the band centre, and
-  the stage stops on them even with `-allow_congestion` set.
-- Top: the register tree spreads over about 200 ps at SS (T4); the
-  captures have their own clocks, but the rest of the top does not.
-- Top: it was built on the S10 slice views; the S11 views put the slice's
-  clock tree paths about 22 ps later, so its tree targets need the next run.
-- Top: the flow's repair after global routing is left out, because it was
-  too slow on the congested route (T4).
-- Top: on the T4 clock-tree netlist 17 `scan_out` links still pass a
-  placement buffer ahead of their clamp, although their nets are marked
-  don't-touch, and repair resized 2 clamps to AND2x4, which the clamp check
-  rejects. The clamp instances need the same protection.
+- Top timing (T5): no repair ran after global routing, so 1,233 pins break
+  the slew limit and setup misses by 485 ps into the south slices; the
+  south slices' clock feeds are single wires of about 180 um over the north
+  slices, so a balance made at SS parts at FF (hold -169 ps). Next: buffered
+  feeds through the vertical channels, and the repair after global routing,
+  which now runs on an uncongested route (a trial run was still in hold
+  repair when this was written).
+- Top clock (T5): the top registers spread 409 ps at SS on the routed layout
+  and the port registers 215 ps, against 62.5 ps.
+- Top power grid (T5): the rows in the channel between the slice rows get
+  `VDD` and `VSS` only through the vertical channels' M5 and M6 straps
+  (`VDD` 23% at sign-off); the channel needs its own feed from the mesh.
+- Top: 86 nets reach M8 in T5; the flow now ends detailed routing at M7.
+- Top: the equivalence and RTL checks fail on the rewired `u_slice0` scan
+  inputs, and the RTL check also on 443 registers that read registers which
+  synthesis merged (cause not yet settled).
+- Top views: written from T5 if `make -C flow top-views` has run; hand-off
+  views of a failing top are not a release.
 
 ## Known weaknesses
 
@@ -141,7 +154,10 @@ Open, with the runs that show them:
 - The nine-chain scan shift takes about 38 minutes in Icarus and runs only
   outside CI, since CI doesn't place the top.
 - The top's own logic maps to 18,063 cells against the planned 16,000, most of
-  it the reply merge.
+  it the reply merge (T1); 28,894 placed cells in T5 with the tree and repair.
+- The flow's own mode leaves `scan_en` free, so repair works on the path from
+  `scan_en` to the ring flops' scan enables (about -480 ps in flow mode),
+  which sign-off's modes don't have.
 - The UPF has been read as Tcl but not by a UPF tool, since none is installed.
 - Verilator 5.046 reuses a class field read before a method call that changes
   it; the testbench avoids that pattern, and the comments say where.
@@ -168,8 +184,8 @@ both levels, the slice flow through placement with its placed checks, the
 floorplan and scan check and the placed-fault case, early sign-off of the
 placed slice and of the top's synthesized netlist, and the project's own
 checks (slice scan shift, clamps, four-state power cycle and slice reset),
-each with its failing case. A run of commit c2c90a4 from a clean clone with
-an empty HOME passed in 1,436 s on this machine; the nine-chain top scan is
+each with its failing case. A run of commit c37b42f from a clean clone with
+an empty HOME passed in 1,272 s on this machine; the nine-chain top scan is
 left out there with a notice, since CI does not place the top.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs
