@@ -144,6 +144,38 @@ The worst setup path runs from ``u_req_route/head_target[4]`` in the band to
 whose clock pin is reached at 0.550 ns through a 239 ps wire segment from
 the band; the view's hold time of ``rep_grant`` is 177 ps.
 
+Own checks on the final netlists
+================================
+
+Run on the T5 final top netlist and the routed S11 slice netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scripts/check_clamps.py``
+     - PASS, 2,288 of 2,288 slice outputs clamped (T4's clock-tree netlist:
+       2,269)
+   * - ``make check-four-state``
+     - PASS: outputs known through reset and the power cycle, 7 reply beats
+       correct, 170 s; the planted open clamp fails
+   * - ``make flat-timing``
+     - 10 of 12 items violated: func setup -561 ps (slow, ``head_target[4]``
+       into ``u_slice4/u_req_in``), hold -95 ps (slow) and -185 ps (fast),
+       from ``slice_grant[5]`` into ``u_slice5``; shift setup met
+   * - ``make ir-split`` (0.2 toggle rate, 1.25 times the workload)
+     - ``VDD`` 41.2% (top cells, worst at a clock buffer in the channel
+       between the rows), ``VSS`` 21.7%, ``VDDS`` 8.4% (slice 1.0%, top pins
+       7.4%); limit 3%
+   * - ``make targets-report``
+     - SLVT 15.7% of the top's cells, 15.0% of their area; top register
+       latency 771 to 1,179 ps at SS, 474 to 814 ps at FF
+
+Flat timing is 76 ps worse in setup and 16 ps worse in hold than the top's
+own sign-off on the slice views, and its worst hold endpoint lies inside
+the slice (``u_combine/entry_valid[14]``).
+
 T6: the global-route stage with its repair
 ==========================================
 
