@@ -7,7 +7,8 @@ built at commit 3236758 on the S11 slice views, from synthesis to the final
 report (``make -C flow top-finish``), and judged by ``signoff run
 signoff/rns_top.toml`` without the DRC deck (out folder
 ``build/signoff/rns_top_t5``); the DRC deck ran on its own (out folder
-``build/signoff/rns_top_t5_drc``).
+``build/signoff/rns_top_t5_drc``) and had not finished after 2 hours, when
+this record was committed, so the top's DRC is unknown.
 
 Channels between slices
 =======================
@@ -168,6 +169,8 @@ Run on the T5 final top netlist and the routed S11 slice netlist:
      - ``VDD`` 41.2% (top cells, worst at a clock buffer in the channel
        between the rows), ``VSS`` 21.7%, ``VDDS`` 8.4% (slice 1.0%, top pins
        7.4%); limit 3%
+   * - ``make check-scan-top``
+     - SCAN PASS, 9 chains, 63,882 flops, 8,301 cycles, 2,058 s
    * - ``make targets-report``
      - SLVT 15.7% of the top's cells, 15.0% of their area; top register
        latency 771 to 1,179 ps at SS, 474 to 814 ps at FF

@@ -74,12 +74,12 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 | Top slew, capacitance at sign-off | Liberty and SDC limits | 1,233 pins over the slew limit (worst 1.9 ns), 8 over capacitance; open | sign-off, T5 |
 | Top IR drop at sign-off, own share | 1.8% per rail | `VDD` 23.0%, `VSS` 10.1%, `VDDS` 2.1%; open | sign-off, T5 |
 | Top LVS, routing | clean | LVS pass (traced); router violations 0, but 86 nets reach M8; open | sign-off, T5 |
-| Top DRC | clean | see the runs record of T5 | sign-off `--only drc`, T5 |
+| Top DRC | clean | not finished: the deck's run on the T5 GDS was still going after 2 hours when this was committed | sign-off `--only drc`, T5 |
 | Top power at the workload | | 160.4 mW, the eight slices 140.3 mW of it | sign-off, T5 |
 | Top SLVT share | at most 25% | 15.7% of cells, 15.0% of area | `make targets-report`, T5 |
 | Top clock balanced to slice latency (R7) | within 62 ps of the mean | port registers spread 215 ps at SS (sign-off); all top registers 771 to 1,179 ps at SS on the routed layout; open | sign-off and `make targets-report`, T5 |
 | Scan shift, slice | every chain | 8 of 8 chains, 7,422 flops | `make checks`, S11 |
-| Scan shift, nine top chains | every chain | 9 of 9, 63,882 flops, on the T4 clock-tree netlist with the S11 slice; the run on the T5 final netlist is recorded in the T5 record | `make check-scan-top`, T4 |
+| Scan shift, nine top chains | every chain | 9 of 9, 63,882 flops, 8,301 cycles, on the final T5 netlist with the routed S11 slice netlist | `make check-scan-top`, T5 |
 | Slice outputs clamped | every one | 2,288 of 2,288 on the final T5 netlist | `scripts/check_clamps.py`, T5 |
 | Four-state, slice reset | control outputs known | pass on the routed slice | `make checks`, S11 |
 | Four-state, top power cycle | top outputs known, served after | pass on the final T5 netlist with the routed S11 slice netlist (7 reply beats correct) | `make check-four-state`, T5 |
@@ -115,8 +115,10 @@ Open, with the runs that show them:
 - Top: the equivalence and RTL checks fail on the rewired `u_slice0` scan
   inputs, and the RTL check also on 443 registers that read registers which
   synthesis merged (cause not yet settled).
-- Top views: written from T5 if `make -C flow top-views` has run; hand-off
-  views of a failing top are not a release.
+- Top views: LEF and one Liberty a corner were written from T5 by `make -C
+  flow top-views`; views of a top that fails sign-off are not a release.
+- Top DRC: the deck's run on the T5 GDS had not finished when this was
+  committed, so the top's DRC is unknown.
 
 ## Known weaknesses
 
