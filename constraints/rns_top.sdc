@@ -132,6 +132,13 @@ if {$mode eq "flow"} {
   set_multicycle_path 8 -setup -from [rns_match get_ports scan_en]
   set_multicycle_path 7 -hold  -from [rns_match get_ports scan_en]
 }
+# The crossing bound below would also hold scan_en to the ring's flops to
+# one core_clk period; the repair after global routing then worked on that
+# path alone (-484 ps, run T6). scan_en is a mode pin, constant in every
+# sign-off mode, so in the flow's mode it has no path into ring_clk.
+if {$mode eq "flow"} {
+  set_false_path -from [rns_match get_ports scan_en] -to [rns_match get_clocks ring_clk]
+}
 
 # ---------------------------------------------------------------- core reset
 # rst_n is asynchronous and enters the three-flop reset synchronizer, so it

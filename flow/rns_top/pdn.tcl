@@ -52,6 +52,23 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -p
   -offset [mesh_offset [expr {[$core yMin] / double($micron)}] $bump_y0] -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $strap_pitch \
   -offset [mesh_offset [expr {[$core xMin] / double($micron)}] $bump_x0] -nets {VDD VSS}
+# The channel between the slice rows holds the south row's clamps, capture
+# flops and clock buffers, and no strap of the 25 um mesh falls in it. Fed
+# only by the M5 and M6 straps from the vertical channels, it dropped VDD by
+# 23% and VSS by 10% (run T5). One VDD and VSS pair of mesh width runs along
+# it on M8, at least 1.7 um from either row (pdngen cuts a core strap that
+# comes within about 1 um of a slice), tied down to the channel's M5 straps
+# and up to the M9 straps of the vertical channels and margins.
+set row_gap_lo [[[$block findInst u_slice4] getBBox] yMax]
+set row_gap_hi [[[$block findInst u_slice0] getBBox] yMin]
+set gap_width  [expr {($row_gap_hi - $row_gap_lo) / double($micron)}]
+set gap_spacing [expr {$gap_width - 2 * $mesh_width - 2 * 2.5}]
+if {$gap_spacing < $mesh_spacing} {
+  error "pdn.tcl: the channel between the slice rows ($gap_width um) holds no M8 pair"
+}
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [format %.3f $gap_spacing] \
+  -pitch [expr {2 * $gap_width}] -number_of_straps 1 \
+  -offset [format %.3f [expr {($row_gap_lo - [$core yMin]) / double($micron) + 2.5}]] -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

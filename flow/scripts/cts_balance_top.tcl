@@ -77,15 +77,135 @@ foreach kind {min max} {
 }
 set internal [expr {($tree(min) + $tree(max)) / 2}]
 
-# ---------------------------------------------------------------- slice pins
+# ---------------------------------------------------------------- slice feeds
+# The tree builder fed the slice pins from one level of its macro tree, and
+# its wires to the south row ran some 150 um over the north row: routed,
+# those pins came up to 140 ps later than on placement parasitics, and the
+# wire-dominated feeds parted from the cell-dominated register tree between
+# SS and FF (hold -169 ps at FF, run T5). Each slice pin now gets a feed of
+# its own from the clock port, through buffers at most 40 um apart in the
+# top's own rows: down from the port to the band, along the band to the
+# north row's pins, down the middle channel between the north slices and
+# along the channel between the rows to the south row's pins. Each pin
+# hangs on a tap buffer of its own, and the macro tree is removed.
+set feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set feed_step   [expr {40.0 * $micron}]
+set feed_count  0
+
+proc feed_buffer {input x y} {
+  global block feed_master feed_count
+  set buffer [odb::dbInst_create $block $feed_master clkfeed_$feed_count]
+  set net [odb::dbNet_create $block clkfeed_${feed_count}_net]
+  incr feed_count
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# Buffers on a straight run from x0 y0 to x1 y1, the last one at its end
+proc feed_run {net x0 y0 x1 y1} {
+  global feed_step micron
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {$length < $micron} {
+    return $net
+  }
+  set count [expr {int(ceil($length / $feed_step))}]
+  for {set k 1} {$k <= $count} {incr k} {
+    set net [feed_buffer $net [expr {$x0 + ($x1 - $x0) * $k / double($count)}] \
+               [expr {$y0 + ($y1 - $y0) * $k / double($count)}]]
+  }
+  return $net
+}
+
+# Along a row's line from the middle channel, west and east, a tap at each pin
+proc feed_row {source line members} {
+  global block mid_x micron
+  foreach side {west east} {
+    set pins {}
+    foreach slice $members {
+      set iterm [[$block findInst $slice] findITerm core_clk]
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {($side eq "west") == ($x < $mid_x)} {
+        lappend pins [list $x $iterm [$box yMax]]
+      }
+    }
+    set pins [lsort -real -index 0 $pins]
+    if {$side eq "west"} {
+      set pins [lreverse $pins]
+    }
+    set net $source
+    set at $mid_x
+    foreach pin $pins {
+      lassign $pin x iterm top
+      set net [feed_run $net $at $line $x $line]
+      set at $x
+      $iterm connect [feed_buffer $net $x [expr {$top + 1.35 * $micron}]]
+    }
+  }
+}
+
+# Buffers left without loads go, back up the tree
+proc prune_dead_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set pruned 1
+  while {$pruned} {
+    set pruned 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        $output disconnect
+        odb::dbNet_destroy $net
+        odb::dbInst_destroy $inst
+        incr removed
+        set pruned 1
+      }
+    }
+  }
+  return $removed
+}
+
 set slices [lsort [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "rns_slice" ? [$inst getName] : [continue]}
 }]]
+if {$slices ne {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7}} {
+  error "cts_balance_top.tcl: eight slices expected, found $slices"
+}
+foreach slice $slices {
+  [[$block findInst $slice] findITerm core_clk] disconnect
+}
+set core      [$block getCoreArea]
+set port      [$block findBTerm core_clk]
+set port_box  [[lindex [$port getBPins] 0] getBBox]
+set port_x    [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set mid_x     [expr {([[[$block findInst u_slice1] getBBox] xMax] + [[[$block findInst u_slice2] getBBox] xMin]) / 2}]
+set band_y    [expr {[[[$block findInst u_slice0] getBBox] yMax] + 6 * $micron}]
+set row_y     [expr {([[[$block findInst u_slice4] getBBox] yMax] + [[[$block findInst u_slice0] getBBox] yMin]) / 2}]
+set spine     [feed_run [$port getNet] $port_x [expr {[$core yMax] - 2 * $micron}] $mid_x $band_y]
+feed_row $spine $band_y {u_slice0 u_slice1 u_slice2 u_slice3}
+feed_row [feed_run $spine $mid_x $band_y $mid_x $row_y] $row_y {u_slice4 u_slice5 u_slice6 u_slice7}
+set removed [prune_dead_buffers]
+global_connect
+estimate_parasitics -placement
+set added $feed_count
+puts "cts_balance_top: slice feeds of $feed_count buffers from the clock port, $removed macro tree buffers removed"
+
+# ---------------------------------------------------------------- slice pins
 set latest 0.0
 foreach slice $slices {
   set latest [expr {max($latest, [slow_arrival $slice/core_clk])}]
 }
-set added 0
 foreach slice $slices {
   set iterm [[$block findInst $slice] findITerm core_clk]
   set box [$iterm getBBox]
@@ -124,7 +244,10 @@ proc slice_captures {slice} {
   return $flops
 }
 
-set leaf_size 32
+# Leaves of 16 flops under branches of 4 leaves: with leaves of 32 straight
+# off the trunk, a capture clock pin reached 108 ps of slew at TT (run T5).
+set leaf_size 16
+set branch_size 4
 set moved 0
 foreach slice $slices {
   set inst  [$block findInst $slice]
@@ -150,6 +273,24 @@ foreach slice $slices {
 
   set groups [expr {([llength $flops] + $leaf_size - 1) / $leaf_size}]
   for {set group 0} {$group < $groups} {incr group} {
+    if {$group % $branch_size == 0} {
+      set span [lrange $flops [expr {$group * $leaf_size}] [expr {($group + $branch_size) * $leaf_size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach member $span {
+        incr sum_x [lindex $member 1]
+        incr sum_y [lindex $member 2]
+      }
+      set index [expr {$group / $branch_size}]
+      set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] ${slice}_capclk_branch_$index]
+      set branch_net [odb::dbNet_create $block ${slice}_capclk_branch_${index}_net]
+      $branch_net setSigType CLOCK
+      [$branch findITerm A] connect $trunk_net
+      [$branch findITerm Y] connect $branch_net
+      $branch setLocation [expr {$sum_x / [llength $span]}] [expr {$sum_y / [llength $span]}]
+      $branch setPlacementStatus PLACED
+      incr added
+    }
     set members [lrange $flops [expr {$group * $leaf_size}] [expr {($group + 1) * $leaf_size - 1}]]
     set sum_x 0
     set sum_y 0
@@ -160,7 +301,7 @@ foreach slice $slices {
     set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] ${slice}_capclk_leaf_$group]
     set leaf_net [odb::dbNet_create $block ${slice}_capclk_leaf_${group}_net]
     $leaf_net setSigType CLOCK
-    [$leaf findITerm A] connect $trunk_net
+    [$leaf findITerm A] connect $branch_net
     [$leaf findITerm Y] connect $leaf_net
     $leaf setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
     $leaf setPlacementStatus PLACED
@@ -175,28 +316,7 @@ foreach slice $slices {
 }
 
 # Tree buffers left without sinks go, back up the tree
-set removed 0
-set pruned 1
-while {$pruned} {
-  set pruned 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]] && ![string match clkload* [$inst getName]]} {
-      continue
-    }
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
-    }
-    set net [$output getNet]
-    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-      $output disconnect
-      odb::dbNet_destroy $net
-      odb::dbInst_destroy $inst
-      incr removed
-      set pruned 1
-    }
-  }
-}
+set removed [prune_dead_buffers]
 global_connect
 estimate_parasitics -placement
 puts "cts_balance_top: $moved capture flops on their slices' clocks, $removed emptied tree buffers removed"
