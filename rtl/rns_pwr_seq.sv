@@ -35,6 +35,9 @@ module rns_pwr_seq
   localparam int COUNT_W = 5;
   localparam int IDLE_W  = 3;
 
+  // Kept as written: Yosys would recode it and rename its flops, and the
+  // netlist could no longer be compared with the RTL register by register
+  (* fsm_encoding = "none" *)
   state_t              state_q;
   state_t              state_next;
   logic [COUNT_W-1:0]  count_q;

@@ -88,15 +88,18 @@ set internal [expr {($tree(min) + $tree(max)) / 2}]
 # north row's pins, down the middle channel between the north slices and
 # along the channel between the rows to the south row's pins. Each pin
 # hangs on a tap buffer of its own, and the macro tree is removed.
-set feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set feed_step   [expr {40.0 * $micron}]
-set feed_count  0
+# The flow sources this file inside a procedure: the feed's settings are
+# kept in global variables by their full names.
+set ::rns_feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set ::rns_feed_step   [expr {40.0 * $micron}]
+set ::rns_feed_count  0
 
 proc feed_buffer {input x y} {
-  global block feed_master feed_count
-  set buffer [odb::dbInst_create $block $feed_master clkfeed_$feed_count]
-  set net [odb::dbNet_create $block clkfeed_${feed_count}_net]
-  incr feed_count
+  set block [ord::get_db_block]
+  set index $::rns_feed_count
+  set buffer [odb::dbInst_create $block $::rns_feed_master clkfeed_$index]
+  set net [odb::dbNet_create $block clkfeed_${index}_net]
+  incr ::rns_feed_count
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
@@ -107,12 +110,12 @@ proc feed_buffer {input x y} {
 
 # Buffers on a straight run from x0 y0 to x1 y1, the last one at its end
 proc feed_run {net x0 y0 x1 y1} {
-  global feed_step micron
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   if {$length < $micron} {
     return $net
   }
-  set count [expr {int(ceil($length / $feed_step))}]
+  set count [expr {int(ceil($length / $::rns_feed_step))}]
   for {set k 1} {$k <= $count} {incr k} {
     set net [feed_buffer $net [expr {$x0 + ($x1 - $x0) * $k / double($count)}] \
                [expr {$y0 + ($y1 - $y0) * $k / double($count)}]]
@@ -121,8 +124,9 @@ proc feed_run {net x0 y0 x1 y1} {
 }
 
 # Along a row's line from the middle channel, west and east, a tap at each pin
-proc feed_row {source line members} {
-  global block mid_x micron
+proc feed_row {source line mid_x members} {
+  set block  [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
   foreach side {west east} {
     set pins {}
     foreach slice $members {
@@ -193,13 +197,13 @@ set mid_x     [expr {([[[$block findInst u_slice1] getBBox] xMax] + [[[$block fi
 set band_y    [expr {[[[$block findInst u_slice0] getBBox] yMax] + 6 * $micron}]
 set row_y     [expr {([[[$block findInst u_slice4] getBBox] yMax] + [[[$block findInst u_slice0] getBBox] yMin]) / 2}]
 set spine     [feed_run [$port getNet] $port_x [expr {[$core yMax] - 2 * $micron}] $mid_x $band_y]
-feed_row $spine $band_y {u_slice0 u_slice1 u_slice2 u_slice3}
-feed_row [feed_run $spine $mid_x $band_y $mid_x $row_y] $row_y {u_slice4 u_slice5 u_slice6 u_slice7}
+feed_row $spine $band_y $mid_x {u_slice0 u_slice1 u_slice2 u_slice3}
+feed_row [feed_run $spine $mid_x $band_y $mid_x $row_y] $row_y $mid_x {u_slice4 u_slice5 u_slice6 u_slice7}
 set removed [prune_dead_buffers]
 global_connect
 estimate_parasitics -placement
-set added $feed_count
-puts "cts_balance_top: slice feeds of $feed_count buffers from the clock port, $removed macro tree buffers removed"
+set added $::rns_feed_count
+puts "cts_balance_top: slice feeds of $::rns_feed_count buffers from the clock port, $removed macro tree buffers removed"
 
 # ---------------------------------------------------------------- slice pins
 set latest 0.0
