@@ -48,6 +48,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3  -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 6.48 -offset 0.513 -nets {VDD VSS}
+# M7 straps as over the slices carry the mesh down to M6. A stack from M5
+# straight to M8 left M6 landings as tall as the M8 strap (M6.W.2, at most
+# 640 nm) and V6 cuts closer than 45 nm (V6.S.1-2-3), 2,940 and 42 markers
+# on a fifth of T5's windows.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $strap_pitch \
   -offset [mesh_offset [expr {[$core yMin] / double($micron)}] $bump_y0] -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $strap_pitch \
@@ -57,8 +62,9 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -p
 # only by the M5 and M6 straps from the vertical channels, it dropped VDD by
 # 23% and VSS by 10% (run T5). One VDD and VSS pair of mesh width runs along
 # it on M8, at least 1.7 um from either row (pdngen cuts a core strap that
-# comes within about 1 um of a slice), tied down to the channel's M5 straps
-# and up to the M9 straps of the vertical channels and margins.
+# comes within about 1 um of a slice), tied down through the M7 straps to
+# the channel's M6 straps and up to the M9 straps of the vertical channels
+# and margins.
 set row_gap_lo [[[$block findInst u_slice4] getBBox] yMax]
 set row_gap_hi [[[$block findInst u_slice0] getBBox] yMin]
 set gap_width  [expr {($row_gap_hi - $row_gap_lo) / double($micron)}]
@@ -72,12 +78,15 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [format %.3f $ga
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---------------------------------------------------------------- slices
 # Each slice gets M7 straps across its M6 supply pins and its own share of
-# the mesh, VDDS and VSS, aligned with the bump grid. Its ground straps are
+# the mesh, VDDS and VSS, aligned with the bump grid. The M7 pairs stand
+# 5.4 um apart: at 10.8 um, VDDS dropped 2.07% at a slice's centre against
+# 1.8% (run T5), with the M7 over the slices 5% used by signals. Its ground straps are
 # joined to the top's across the channels after the grid is built
 # (pdn_join.tcl).
 foreach inst [$block getInsts] {
@@ -88,7 +97,7 @@ foreach inst [$block getInsts] {
   set box  [$inst getBBox]
   define_pdn_grid -name $name -macro -instances [list $name] -voltage_domains CORE \
     -halo {0 0 0 0}
-  add_pdn_stripe -grid $name -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0 -nets {VDDS VSS}
+  add_pdn_stripe -grid $name -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0 -nets {VDDS VSS}
   add_pdn_stripe -grid $name -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $strap_pitch \
     -offset [mesh_offset [expr {[$box yMin] / double($micron)}] $bump_y0] -nets {VDDS VSS}
   add_pdn_stripe -grid $name -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $strap_pitch \
