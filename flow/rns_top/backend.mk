@@ -41,10 +41,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(RNS_FLOW)/scripts/route_margins.tcl
 
 # The global router takes M8 into its range at no capacity (fastroute.tcl),
 # and the detailed router then took the same range: 86 nets ran short
-# stretches on M8 (run T5). Detailed routing ends at M7, with the flow's own
+# stretches on M8 (run T5). Detailed routing ends at M7 (its range is set
+# before it starts, since it refuses layer arguments), with the flow's own
 # progress arguments.
-export DETAILED_ROUTE_ARGS = -bottom_routing_layer M2 -top_routing_layer M7 \
-                             -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+export PRE_DETAIL_ROUTE_TCL = $(RNS_FLOW)/scripts/detail_route_layers.tcl
+export DETAILED_ROUTE_ARGS  = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
 
 # ============================================================================
 # Final report and GDS
