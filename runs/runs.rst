@@ -209,3 +209,14 @@ banks.
      - not run
      - not recorded
      - ``t5_top_route.rst``
+   * - T7
+     - rns_top
+     - c5ece0e (synthesis), 776a066 (floorplan to global route), 20a8e5a (detailed route on), S11 slice views
+     - final report and GDS; sign-off in ``t7_top_route.rst``
+     - -61.8 (func, SS, placement parasitics on the global-route database; only scan paths fail, functional paths +59.8)
+     - -198 (same)
+     - +10.0 (flow, global-route parasitics)
+     - 0
+     - 6 router violations left after 64 iterations (M6, north row's edges)
+     - not recorded
+     - ``t7_top_route.rst``

@@ -28,17 +28,24 @@ signoff/rns_slice.toml` in full: **SIGNOFF PASS**, 27 checks passed, none
 pending. Its last two timing misses (-4.4 ps setup, -1.4 ps hold) were closed
 by a threshold-voltage ECO on the routed layout, a flow stage of its own.
 
-The top `rns_top` is routed to GDS with the slice GDS merged (run T5):
-global routing ends at no overflow, detailed routing at no violation. Its
-`signoff` run passes lock, design, bench, size, gatesim, structure,
-crossings, placement, macros, grid, antenna, lvs, corners, parasitics,
-power, constrained, exceptions, sdc, levels and goals, and fails slack,
-electrical, clocks, ir, routing, equiv and rtl; each is listed in
-`signoff/pending` with its figure and cause. The top is therefore not
-signed off.
+The top `rns_top` is routed to GDS with the slice GDS merged (run T7, record
+[runs/t7_top_route.rst](runs/t7_top_route.rst)): global routing ends at no
+overflow, detailed routing at 6 violations on M6 at the north row's edges.
+Its `signoff` run (every check but bench, coverage, mutants, drc and faults)
+passes lock, design, size, placement, structure, parasitics, corners,
+crossings, gatesim, power, constrained, exceptions, sdc and lvs, and fails
+slack (setup -131 ps, hold -27 ps), electrical (124 slew pins), clocks
+(port registers 118 ps), ir (`VDD` 13.4%, `VSS` 2.0%), routing, macros and
+grid (the slices' `VDDS` grids are islands since T7's channel grid),
+equiv and rtl (only `u_slice0`'s scan inputs), and levels (the slice's
+sign-off predates a top RTL attribute). Each is listed in `signoff/pending`
+with its figure and cause. The top's DRC has not run on T7. The top is
+therefore not signed off.
 
-The RTL is frozen at commit f6fed17 and has changed once since, at 8d3b7bc
-(reply merge by column, for finding L1). A later RTL change needs a reason
+The RTL is frozen at commit f6fed17 and has changed twice since, at 8d3b7bc
+(reply merge by column, for finding L1) and at c5ece0e (the sequencer's
+state register kept out of Yosys's FSM recoding, so that the netlist can be
+compared with the RTL register by register; no change of behaviour). A later RTL change needs a reason
 from a report, a review or a failing test.
 
 ## Targets and results
@@ -68,16 +75,16 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 | Slice clock latency at SS | | 361 to 456 ps, mean 404 ps | `make targets-report`, S11 |
 | Slice cells | nearest 24,000 after synthesis | 25,114 synthesized; 32,299 routed (8,820 buffers, 7,426 registers) | S11 |
 | Top's own cells after synthesis | 16,000 planned | 18,063 | T1 |
-| Top global route | no overflow | 0 after 19 passes (T4: 31, T3: 129,830) | T5 |
-| Top hold after the tree | 0 | +5.0 ps with 4,318 buffers (flow, placement parasitics) | T5 |
-| Top setup, hold at sign-off | 0 | setup -485 ps (SS, 351 endpoints), hold -169 ps (FF, 1,130 endpoints); open | sign-off, T5 |
-| Top slew, capacitance at sign-off | Liberty and SDC limits | 1,233 pins over the slew limit (worst 1.9 ns), 8 over capacitance; open | sign-off, T5 |
-| Top IR drop at sign-off, own share | 1.8% per rail | `VDD` 23.0%, `VSS` 10.1%, `VDDS` 2.1%; open | sign-off, T5 |
-| Top LVS, routing | clean | LVS pass (traced); router violations 0, but 86 nets reach M8; open | sign-off, T5 |
-| Top DRC | clean | not finished: the deck's run on the T5 GDS was still going after 2 hours when this was committed | sign-off `--only drc`, T5 |
-| Top power at the workload | | 160.4 mW, the eight slices 140.3 mW of it | sign-off, T5 |
-| Top SLVT share | at most 25% | 15.7% of cells, 15.0% of area | `make targets-report`, T5 |
-| Top clock balanced to slice latency (R7) | within 62 ps of the mean | port registers spread 215 ps at SS (sign-off); all top registers 771 to 1,179 ps at SS on the routed layout; open | sign-off and `make targets-report`, T5 |
+| Top global route | no overflow | 0 (T5: 0 after 19 passes, T4: 31) | T7 |
+| Top hold after the tree | 0 | +5.0 ps with 4,008 buffers (flow, placement parasitics) | T7 |
+| Top setup, hold at sign-off | 0 | setup -130.7 ps (SS, 33 endpoints), `scan_out` -43.5 ps, hold -27.4 ps (FF, 307 endpoints); T5 -485 and -169 ps; open | sign-off, T7 |
+| Top slew, capacitance at sign-off | Liberty and SDC limits | 124 pins over the slew limit (worst 599 ps; T5 1,233 and 1.9 ns); open | sign-off, T7 |
+| Top IR drop at sign-off, own share | 1.8% per rail | `VDD` 13.4%, `VSS` 2.01%, `VDDS` not judged (grid in pieces); T5 23.0%, 10.1%, 2.07%; open | sign-off, T7 |
+| Top LVS, routing | clean | LVS pass (traced); 6 router violations on M6, no M8 (T5: 0 and 86 nets on M8); open | sign-off, T7 |
+| Top DRC | clean | not run on T7; on a copy of T5's GDS 113 of 422 windows finished, with grid via-stack markers since removed and markers at SDFHx1 flops ([runs/rns_top_t5_drc_probe.txt](runs/rns_top_t5_drc_probe.txt)); open | sign-off `--only drc`, T5 copy |
+| Top power at the workload | | 160.1 mW | sign-off, T7 |
+| Top SLVT share | at most 25% | 14.6% of cells, 12.9% of area | `make targets-report`, T7 |
+| Top clock balanced to slice latency (R7) | within 62 ps of the mean | port registers spread 118 ps at SS (sign-off; T5 215 ps); all top registers 623 to 831 ps at SS on the routed layout (T5 771 to 1,179 ps); open | sign-off and `make targets-report`, T7 |
 | Scan shift, slice | every chain | 8 of 8 chains, 7,422 flops | `make checks`, S11 |
 | Scan shift, nine top chains | every chain | 9 of 9, 63,882 flops, 8,301 cycles, on the final T5 netlist with the routed S11 slice netlist | `make check-scan-top`, T5 |
 | Slice outputs clamped | every one | 2,288 of 2,288 on the final T5 netlist | `scripts/check_clamps.py`, T5 |
@@ -99,26 +106,25 @@ failing case.
 
 Open, with the runs that show them:
 
-- Top timing (T5): no repair ran after global routing, so 1,233 pins break
-  the slew limit and setup misses by 485 ps into the south slices; the
-  south slices' clock feeds are single wires of about 180 um over the north
-  slices, so a balance made at SS parts at FF (hold -169 ps). Next: buffered
-  feeds through the vertical channels, and the repair after global routing,
-  which now runs on an uncongested route (a trial run was still in hold
-  repair when this was written).
-- Top clock (T5): the top registers spread 409 ps at SS on the routed layout
-  and the port registers 215 ps, against 62.5 ps.
-- Top power grid (T5): the rows in the channel between the slice rows get
-  `VDD` and `VSS` only through the vertical channels' M5 and M6 straps
-  (`VDD` 23% at sign-off); the channel needs its own feed from the mesh.
-- Top: 86 nets reach M8 in T5; the flow now ends detailed routing at M7.
-- Top: the equivalence and RTL checks fail on the rewired `u_slice0` scan
-  inputs, and the RTL check also on 443 registers that read registers which
-  synthesis merged (cause not yet settled).
+- Top timing (T7): setup -131 ps on load data into `u_slice3` and -44 ps on
+  `scan_out`, hold -27 ps at FF inside the reply merge, 124 slew pins; the
+  repair after global routing ran, its margins did not all survive detailed
+  routing. The slice clock feeds now come from the port through buffers in
+  the channels (hold into the slices met).
+- Top clock (T7): port registers spread 118 ps at SS against 62.5 ps; the
+  register tree spreads 208 ps.
+- Top power grid (T7): `VDD` 13.4% in the channel between the slice rows,
+  whose `VDD` bump points are all in the band and margins; the slices'
+  `VDDS` grids became islands when the channel got its M8 pair (the core
+  grid's M9 stubs there block the joins), failing macros and grid.
+- Top routing (T7): 6 router violations on M6 at the north row's edges.
+- Top: equiv and rtl fail only on `u_slice0`'s rewired scan inputs; the fix
+  is to stitch the top's flops at the chain tails.
+- Top: the slice's S11 sign-off predates a top RTL attribute that its run
+  reads (levels).
 - Top views: LEF and one Liberty a corner were written from T5 by `make -C
   flow top-views`; views of a top that fails sign-off are not a release.
-- Top DRC: the deck's run on the T5 GDS had not finished when this was
-  committed, so the top's DRC is unknown.
+- Top DRC: not run on T7 (see the Top DRC row above).
 
 ## Known weaknesses
 
