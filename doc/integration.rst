@@ -100,7 +100,7 @@ is clear, so the request network must hold or retry requests during a reload.
 ======
 
 The block has nine scan chains. Chains 0 to 7 are shifted on ``core_clk`` and
-pass through the top and then through all eight slices. Chain 8 holds the
+pass through all eight slices and then through the top's own flops. Chain 8 holds the
 ``ring_clk`` flops. ``scan_en`` is held high for the whole shift at 100 MHz and
 low in functional use. ``VDDS`` must be on during shift, because the chains
 pass through the slices. Every scan flop has only a QN output, so a chain of N

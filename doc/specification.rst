@@ -599,13 +599,19 @@ for 9,120 flops). The top has nine chains, given below.
 =========  ==========  ==============================================================
 Chain      Clock       Path
 =========  ==========  ==============================================================
-0 to 7     core_clk    ``scan_in[k]``, top core flops, chain k of ``u_slice0`` to
-                       ``u_slice7`` with a clamp after each slice, ``scan_out[k]``
+0 to 7     core_clk    ``scan_in[k]``, chain k of ``u_slice0`` to ``u_slice7`` with a
+                       clamp after each slice, top core flops, ``scan_out[k]``
 8          ring_clk    ``scan_in[8]``, every ``ring_clk`` flop, ``scan_out[8]``
 =========  ==========  ==============================================================
 
 A top chain holds 8 x 928 = 7,424 slice flops and about an eighth of the top's
-flops, so one load takes about 80 us at 100 MHz. In the RTL the slices
+flops, so one load takes about 80 us at 100 MHz. The plan puts the top's
+flops at the head of each chain; they stand at its tail instead, so that the
+slice scan inputs keep the drivers that the RTL gives them (the layout is
+compared with the RTL and the synthesized netlist, which allow rewiring at
+top ports only), and so that each ``scan_out`` port is driven by a top flop
+near it rather than through ``u_slice7``'s clamp. The order does not change
+what a chain holds or its length. In the RTL the slices
 tie ``scan_out`` to 0 and ``scan_out[8]`` is 0, and the flow stitches the
 chains. The clock gates take ``scan_en`` on ``SE`` so that gated flops shift.
 

@@ -23,14 +23,14 @@ The slice: its netlist alone, --top rns_slice --chains 8. The top: the top's
 netlist and the slice's netlist, --top rns_top --chains 9 --ring-clock. The
 expected lengths come from the stitch lines in --stitch-logs (the slice's
 own for the slice, the slice's and the top's for the top), or from --lengths.
-Top chain k (0 to 7) holds the top's own flops of chain k and then chain k of
-every slice, and chain 8 holds the ring_clk flops. The run time grows with the
+Top chain k (0 to 7) holds chain k of every slice and then the top's own
+flops of chain k, and chain 8 holds the ring_clk flops. The run time grows with the
 flop count times the longest chain. Icarus took 70 s for the routed slice
 (7,422 flops, 1,248 cycles) and 39 minutes for the top after its clock tree,
 with the eight slices flat (63,882 flops, 8,301 cycles)."""
 
 SLICE_STITCH = re.compile(r"^scan_stitch: chain (\d+), (\d+) flops$", re.M)
-TOP_STITCH = re.compile(r"^global_place_top: chain (\d+), (\d+) top flops, then u_slice0 to u_slice(\d+)$", re.M)
+TOP_STITCH = re.compile(r"^global_place_top: chain (\d+), (\d+) top flops after u_slice0 to u_slice(\d+)$", re.M)
 RING_STITCH = re.compile(r"^global_place_top: chain (\d+), (\d+) ring flops$", re.M)
 
 

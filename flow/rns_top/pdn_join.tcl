@@ -30,6 +30,58 @@ proc mesh_boxes {block layer} {
   return $boxes
 }
 
+# ---------------------------------------------------------------- channel between the rows
+# The core grid's M9 straps stop at the slices, and pieces of them 10 um
+# long stay in the channel between the rows, tied by vias to the channel's
+# M8 pair. Each lies in line with a slice's VDDS strap and kept it from
+# being joined across the channel, so the slices' VDDS grids were islands
+# (run T7). The pieces carry nothing that the M8 pair does not, and go with
+# their vias.
+set row_gap_lo [[[$block findInst u_slice4] getBBox] yMax]
+set row_gap_hi [[[$block findInst u_slice0] getBBox] yMin]
+set stubs {}
+set vias  {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach shape [$swire getWires] {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M9" \
+          && [$shape yMin] >= $row_gap_lo && [$shape yMax] <= $row_gap_hi} {
+      lappend stubs $shape
+    }
+  }
+}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach shape [$swire getWires] {
+    if {![$shape isVia] || [$shape getBlockVia] eq "NULL" || [[[$shape getBlockVia] getTopLayer] getName] ne "M9"} {
+      continue
+    }
+    foreach stub $stubs {
+      if {[$shape xMin] < [$stub xMax] && [$shape xMax] > [$stub xMin] \
+            && [$shape yMin] < [$stub yMax] && [$shape yMax] > [$stub yMin]} {
+        lappend vias $shape
+        break
+      }
+    }
+  }
+}
+foreach shape [concat $vias $stubs] {
+  odb::dbSBox_destroy $shape
+}
+# The core grid made pins of its M9 straps, these pieces too
+set pin_boxes {}
+foreach bterm [[$block findNet VDD] getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M9" && [$box yMin] >= $row_gap_lo && [$box yMax] <= $row_gap_hi} {
+        lappend pin_boxes $box
+      }
+    }
+  }
+}
+foreach box $pin_boxes {
+  odb::dbBox_destroy $box
+}
+puts "pdn_join: [llength $stubs] VDD M9 pieces, [llength $vias] vias and [llength $pin_boxes] pin shapes removed from the channel between the rows"
+
 # Gaps along the strap direction: M9 runs north, M8 east
 foreach {layer_name axis} {M9 y M8 x} {
   set layer [$tech findLayer $layer_name]
@@ -91,6 +143,63 @@ foreach {layer_name axis} {M9 y M8 x} {
     puts "pdn_join: $joints $net_name straps joined on $layer_name"
   }
 }
+
+# ---------------------------------------------------------------- switched rail across the rows
+# The VDDS joins above tie each north slice to the south slice below it;
+# the core grid's M8 in the vertical channels lies in line with the slices'
+# M8 straps and keeps them from being joined east to west. One VDDS strap of
+# mesh width runs along the channel between the rows, midway between the
+# channel's VDD and VSS pair, with a via onto each VDDS join that crosses it,
+# so that the eight slices share one switched grid.
+set m8 [$tech findLayer M8]
+set pair {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [$shape getTechLayer] eq $m8 \
+            && [$shape yMin] >= $row_gap_lo && [$shape yMax] <= $row_gap_hi} {
+        lappend pair [list $net_name [$shape yMin] [$shape yMax]]
+      }
+    }
+  }
+}
+set low  [tcl::mathfunc::max {*}[lmap item $pair {expr {[lindex $item 0] eq "VDD" ? [lindex $item 2] : [continue]}}]]
+set high [tcl::mathfunc::min {*}[lmap item $pair {expr {[lindex $item 0] eq "VSS" ? [lindex $item 1] : [continue]}}]]
+set half [expr {round(0.8 * $micron)}]
+set mid  [expr {($low + $high) / 2}]
+if {$high - $low < 2 * $half + round(2.0 * $micron)} {
+  error "pdn_join.tcl: the channel's M8 pair leaves no room for the VDDS strap ($low to $high)"
+}
+set switched [$block findNet VDDS]
+set swire [lindex [$switched getSWires] 0]
+set via NULL
+set crossings {}
+foreach shape [$swire getWires] {
+  if {[$shape isVia]} {
+    # The largest of the slices' M8-to-M9 vias, a full crossing
+    set candidate [$shape getBlockVia]
+    if {$candidate ne "NULL" && [[$candidate getTopLayer] getName] eq "M9" \
+          && [[$candidate getBottomLayer] getName] eq "M8"} {
+      set area [expr {[$shape getDX] * [$shape getDY]}]
+      if {$via eq "NULL" || $area > $via_area} {
+        set via $candidate
+        set via_area $area
+      }
+    }
+  } elseif {[[$shape getTechLayer] getName] eq "M9" && [$shape yMin] <= $row_gap_lo && [$shape yMax] >= $row_gap_hi} {
+    lappend crossings [expr {([$shape xMin] + [$shape xMax]) / 2}]
+  }
+}
+if {$via eq "NULL" || [llength $crossings] < 2} {
+  error "pdn_join.tcl: [llength $crossings] VDDS joins cross the channel between the rows"
+}
+set crossings [lsort -integer -unique $crossings]
+odb::dbSBox_create $swire $m8 [expr {[lindex $crossings 0] - $half}] [expr {$mid - $half}] \
+  [expr {[lindex $crossings end] + $half}] [expr {$mid + $half}] STRIPE
+foreach x $crossings {
+  odb::dbSBox_create $swire $via $x $mid STRIPE
+}
+puts "pdn_join: VDDS strap on M8 along the channel between the rows, [llength $crossings] vias"
 
 # ---------------------------------------------------------------- switched rail pins
 # Only the core grid makes pins of its M9 straps, so the switched rail gets

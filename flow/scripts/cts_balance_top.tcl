@@ -28,10 +28,10 @@ proc slow_arrival {pin} {
 }
 
 # A clock buffer between a sink pin and its net, placed at x y
-proc clock_buffer {iterm name x y} {
+proc clock_buffer {iterm name x y {master BUFx24_ASAP7_75t_L}} {
   set block [ord::get_db_block]
   set feed [$iterm getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   $iterm disconnect
@@ -44,18 +44,25 @@ proc clock_buffer {iterm name x y} {
 }
 
 # Delay buffers ahead of a sink pin until the arrival at probe reaches the
-# target, a few at a time from the delay of the first
+# target, a few at a time from the delay of the first. The delay buffers
+# were BUFx24 at one spot: eleven of them ahead of u_slice5's captures made
+# the worst VDD drop of the top, 13.4% (run T7). They are now BUFx4, which
+# switch about a sixth of the charge for a little less delay each, set
+# 2.16 um apart along the row, alternately east and west of the sink.
+set ::rns_delay_master BUFx4_ASAP7_75t_L
 proc delay_until {iterm probe target prefix x y} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
   set count 0
-  set step 25e-12
-  while {$count < 24} {
+  set step 15e-12
+  while {$count < 32} {
     set now [slow_arrival $probe]
     if {$now >= $target - 8e-12} {
       break
     }
     set batch [expr {max(1, int(($target - $now) / $step * 0.8))}]
     for {set index 0} {$index < $batch} {incr index} {
-      clock_buffer $iterm ${prefix}_$count $x $y
+      set offset [expr {round(($count / 2 + 1) * 2.16 * $micron) * ($count % 2 ? -1 : 1)}]
+      clock_buffer $iterm ${prefix}_$count [expr {$x + $offset}] $y $::rns_delay_master
       incr count
     }
     global_connect

@@ -16,9 +16,13 @@ set ::env(CAP_MARGIN)         20
 # T4's congested route) and reached sign-off with 1,233 slew misses. A trial
 # of the stage with the repair (run T6, global route only) took about 95
 # minutes: repair_design added 2,069 buffers on 1,217 nets, and hold repair
-# ended at +10 ps with 877 buffers. The top keeps 10 ps margins, since its
-# hold repair after the tree already cost 4,318 buffers at 5 ps.
+# ended at +10 ps with 877 buffers. The top keeps a 10 ps setup margin,
+# since its hold repair after the tree already cost 4,318 buffers at 5 ps.
+# Its hold margin was 10 ps as well until run T7, which left global routing
+# at +10 ps and reached sign-off at -27 ps at FF (307 endpoints, capture
+# flops into the reply merge's store): the routed capture clocks lost some
+# 37 ps against the data. The top's hold margin is now 40 ps.
 if {$::env(DESIGN_NAME) eq "rns_top"} {
   set ::env(SETUP_SLACK_MARGIN) 10
-  set ::env(HOLD_SLACK_MARGIN)  10
+  set ::env(HOLD_SLACK_MARGIN)  40
 }
