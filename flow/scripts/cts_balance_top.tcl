@@ -48,12 +48,14 @@ proc clock_buffer {iterm name x y {master BUFx24_ASAP7_75t_L}} {
 # were BUFx24 at one spot: eleven of them ahead of u_slice5's captures made
 # the worst VDD drop of the top, 13.4% (run T7). They are now BUFx4, which
 # switch about a sixth of the charge for a little less delay each, set
-# 2.16 um apart along the row, alternately east and west of the sink.
+# 2.16 um apart along the row, alternately east and west of the sink. The
+# first batch assumes 30 ps a buffer, more than a BUFx4 gives, so that it
+# stops short of the target rather than past it.
 set ::rns_delay_master BUFx4_ASAP7_75t_L
 proc delay_until {iterm probe target prefix x y} {
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   set count 0
-  set step 15e-12
+  set step 30e-12
   while {$count < 32} {
     set now [slow_arrival $probe]
     if {$now >= $target - 8e-12} {
