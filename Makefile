@@ -60,7 +60,7 @@ include scripts/signoff_scripts.mk
 signoff:
 	$(MAKE) -C flow slice-eco slice-views
 	-$(SIGNOFF) run signoff/rns_slice.toml -j $(JOBS) > $(BUILD)/signoff_slice.log 2>&1; tail -3 $(BUILD)/signoff_slice.log
-	$(MAKE) -C flow top-finish top-views
+	$(MAKE) -C flow top-eco top-views
 	-$(SIGNOFF) run signoff/rns_top.toml -j $(JOBS) > $(BUILD)/signoff_top.log 2>&1; tail -3 $(BUILD)/signoff_top.log
 	-$(MAKE) checks flat-timing flat-timing-fault ir-split ir-split-fault targets-report targets-fault
 	grep -q "^SIGNOFF \(PASS\|OPEN\)" $(BUILD)/signoff_slice.log
