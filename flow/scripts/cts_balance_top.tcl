@@ -44,14 +44,17 @@ proc clock_buffer {iterm name x y {master BUFx24_ASAP7_75t_L}} {
 }
 
 # Delay buffers ahead of a sink pin until the arrival at probe reaches the
-# target, a few at a time from the delay of the first. The delay buffers
-# were BUFx24 at one spot: eleven of them ahead of u_slice5's captures made
-# the worst VDD drop of the top, 13.4% (run T7). They are now BUFx4, which
-# switch about a sixth of the charge for a little less delay each, set
-# 2.16 um apart along the row, alternately east and west of the sink. The
-# first batch assumes 30 ps a buffer, more than a BUFx4 gives, so that it
-# stops short of the target rather than past it.
-set ::rns_delay_master BUFx4_ASAP7_75t_L
+# target, a few at a time from the delay of the first. Eleven BUFx24 at one
+# spot ahead of u_slice5's captures made the worst VDD drop of the top,
+# 13.4% (run T7), so the buffers now stand 2.16 um apart along the row,
+# alternately east and west of the sink. They stay BUFx24, the register
+# tree's cell: in run T8 they were BUFx4, and the last one ahead of each
+# slice pin drove the pin and the capture trunk, 31 fF, at 107 ps of slew
+# and 67 ps of delay at SS against 32 ps at FF, a spread between corners
+# that the register tree does not have. The first batch assumes 30 ps a
+# buffer, more than one gives, so that it stops short of the target rather
+# than past it.
+set ::rns_delay_master BUFx24_ASAP7_75t_L
 proc delay_until {iterm probe target prefix x y} {
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   set count 0
