@@ -223,3 +223,6 @@ foreach swire [$switched getSWires] {
 }
 $pin setPlacementStatus FIRM
 puts "pdn_join: VDDS pins on [llength [$pin getBoxes]] M9 straps"
+
+# VDD straps over the slices, from the band to the channel between the rows
+source $::env(RNS_FLOW)/rns_top/pdn_vdd_feed.tcl
