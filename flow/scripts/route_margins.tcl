@@ -21,8 +21,13 @@ set ::env(CAP_MARGIN)         20
 # Its hold margin was 10 ps as well until run T7, which left global routing
 # at +10 ps and reached sign-off at -27 ps at FF (307 endpoints, capture
 # flops into the reply merge's store): the routed capture clocks lost some
-# 37 ps against the data. The top's hold margin is now 40 ps.
+# 37 ps against the data. Run T9 kept 40 ps: 7,068 endpoints fell inside
+# it, and after 50 minutes the repair had worked through 2,210 of them,
+# which left no time to route. The margin is
+# now 20 ps; what detailed routing takes beyond it is for the Vt-swap stage
+# on the routed top (top-eco) and for the register tree's own spread, the
+# cause that is not fixed yet.
 if {$::env(DESIGN_NAME) eq "rns_top"} {
   set ::env(SETUP_SLACK_MARGIN) 10
-  set ::env(HOLD_SLACK_MARGIN)  40
+  set ::env(HOLD_SLACK_MARGIN)  20
 }
