@@ -176,6 +176,17 @@ banks.
      - 0 router violations, DRC pass
      - 10,785 with banks (57.3%)
      - ``s11_slice_route.rst``
+   * - S12
+     - rns_slice
+     - 3713311 (S11's flow; rebuilt on a new machine)
+     - GDS, ECO, full sign-off (PASS)
+     - +3.7 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 0
+     - 0 router violations, DRC pass
+     - as S11
+     - ``t8_t9_top_route.rst``, ``rns_slice_signoff_s12.txt``
    * - T4
      - rns_top
      - 8d3b7bc to c370b07, S10 slice views
@@ -220,3 +231,25 @@ banks.
      - 6 router violations left after 64 iterations (M6, north row's edges)
      - not recorded
      - ``t7_top_route.rst``
+   * - T8
+     - rns_top
+     - 959e5b8, S12 slice views
+     - global route, stopped in its repair
+     - 0 at placement (ideal clocks)
+     - 0 (same)
+     - -92.1 after the tree (flow, placement parasitics; 2,570 endpoints before repair)
+     - not reached
+     - not run
+     - not recorded
+     - ``t8_t9_top_route.rst``
+   * - T9
+     - rns_top
+     - T8's placement, df3b9bf from the clock tree, S12 slice views
+     - global route; its hold repair at 40 ps margin still running when the session landed
+     - +4.5 after setup repair at global route (flow)
+     - not recorded
+     - +5.0 after the tree (flow, 2,270 buffers); at global route the hold repair held at -10.7 (u_load_route/head_q[1]/SI)
+     - 0
+     - not run
+     - not recorded
+     - ``t8_t9_top_route.rst``

@@ -23,10 +23,12 @@ the logic in the north band and between the facing bank pairs.*
 
 ## Status
 
-The slice `rns_slice` is routed to GDS (run S11) and passes `signoff run
-signoff/rns_slice.toml` in full: **SIGNOFF PASS**, 27 checks passed, none
-pending. Its last two timing misses (-4.4 ps setup, -1.4 ps hold) were closed
-by a threshold-voltage ECO on the routed layout, a flow stage of its own.
+The slice `rns_slice` is routed to GDS and passes `signoff run
+signoff/rns_slice.toml` in full: **SIGNOFF PASS**, 28 checks passed, none
+pending (run S12, the S11 flow rebuilt from its sources on a new machine;
+excerpt [runs/rns_slice_signoff_s12.txt](runs/rns_slice_signoff_s12.txt)).
+Its last timing misses after routing are closed by a threshold-voltage ECO
+on the routed layout, a flow stage of its own.
 
 The top `rns_top` is routed to GDS with the slice GDS merged (run T7, record
 [runs/t7_top_route.rst](runs/t7_top_route.rst)): global routing ends at no
@@ -42,6 +44,19 @@ sign-off predates a top RTL attribute). Each is listed in `signoff/pending`
 with its figure and cause. The top's DRC has not run on T7. The top is
 therefore not signed off.
 
+Since T7 the flow stitches the top's flops at the tails of the scan chains
+(for equiv, rtl and the `scan_out` paths), buffers `scan_in[8]`, joins the
+slices' `VDDS` grids into one, feeds `VDD` to the channel between the rows
+through M9 straps over the slices, spreads the clock delay chains and
+keeps 20 ps of hold margin at global route. These were judged on trial and
+placed databases only (runs T8 and T9, record
+[runs/t8_t9_top_route.rst](runs/t8_t9_top_route.rst)): the nine-chain scan
+shift passes, `check_power_grid` finds every rail in one piece, and the
+project's IR split halves the top-cell `VDD` drop. No top of this series
+has been routed yet: T9's hold repair at a 40 ps margin was too slow to
+reach detailed routing. The register tree's own spread is the open cause of
+the port-register skew and of most hold repair.
+
 The RTL is frozen at commit f6fed17 and has changed twice since, at 8d3b7bc
 (reply merge by column, for finding L1) and at c5ece0e (the sequencer's
 state register kept out of Yosys's FSM recoding, so that the netlist can be
@@ -53,7 +68,9 @@ from a report, a review or a failing test.
 Every figure names the run that produced it; runs are listed in
 [runs/runs.rst](runs/runs.rst). "Sign-off" is `signoff run
 signoff/rns_slice.toml -j 5 --record` on the S11 layout (commit cdfaf84);
-its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt).
+its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt). The rebuilt slice, S12
+(commit 3713311), passed the same run in full with the same figures
+([runs/rns_slice_signoff_s12.txt](runs/rns_slice_signoff_s12.txt)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -61,8 +78,8 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 | Uncontended latency, request to first beat | at most 12 cycles | 11 | sign-off bench |
 | Coverage, lines and branches over the bench runs | at least 90% each | pass, no exclusion (98.6% and 97.3% at 8be2f7a) | `signoff --only coverage`, CI of e88bed2 |
 | Mutants, both levels | the specification's counts | pass | CI of e88bed2 |
-| Slice setup, SS, 5% OCV, 30 ps, both modes | WNS 0 | +3.7 ps (func), +2.6 ns (shift) | sign-off, S11 |
-| Slice hold, every corner | 0 | +3.9 ps (FF) | sign-off, S11 |
+| Slice setup, SS, 5% OCV, 30 ps, both modes | WNS 0 | +3.7 ps (func), +2.6 ns (shift) | sign-off, S11 and S12 |
+| Slice hold, every corner | 0 | +3.9 ps (FF) | sign-off, S11 and S12 |
 | Slice port-register skew | within 62.5 ps of the mean | met | sign-off, S11 |
 | Slice clock-pin slew at TT | at most 60 ps | met (S10: 167 ps on 3 pins) | sign-off, S11 |
 | Slice slew, capacitance | Liberty and SDC limits | met | sign-off, S11 |
@@ -75,8 +92,8 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 | Slice clock latency at SS | | 361 to 456 ps, mean 404 ps | `make targets-report`, S11 |
 | Slice cells | nearest 24,000 after synthesis | 25,114 synthesized; 32,299 routed (8,820 buffers, 7,426 registers) | S11 |
 | Top's own cells after synthesis | 16,000 planned | 18,063 | T1 |
-| Top global route | no overflow | 0 (T5: 0 after 19 passes, T4: 31) | T7 |
-| Top hold after the tree | 0 | +5.0 ps with 4,008 buffers (flow, placement parasitics) | T7 |
+| Top global route | no overflow | 0 in 12 minutes (T7: 0, T5: 0 after 19 passes, T4: 31) | T9 |
+| Top hold after the tree | 0 | +5.0 ps with 2,270 buffers (flow, placement parasitics; T7: 4,008; T8 with BUFx4 delay chains -92.1 ps) | T9 |
 | Top setup, hold at sign-off | 0 | setup -130.7 ps (SS, 33 endpoints), `scan_out` -43.5 ps, hold -27.4 ps (FF, 307 endpoints); T5 -485 and -169 ps; open | sign-off, T7 |
 | Top slew, capacitance at sign-off | Liberty and SDC limits | 124 pins over the slew limit (worst 599 ps; T5 1,233 and 1.9 ns); open | sign-off, T7 |
 | Top IR drop at sign-off, own share | 1.8% per rail | `VDD` 13.4%, `VSS` 2.01%, `VDDS` not judged (grid in pieces); T5 23.0%, 10.1%, 2.07%; open | sign-off, T7 |
@@ -86,12 +103,12 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 | Top SLVT share | at most 25% | 14.6% of cells, 12.9% of area | `make targets-report`, T7 |
 | Top clock balanced to slice latency (R7) | within 62 ps of the mean | port registers spread 118 ps at SS (sign-off; T5 215 ps); all top registers 623 to 831 ps at SS on the routed layout (T5 771 to 1,179 ps); open | sign-off and `make targets-report`, T7 |
 | Scan shift, slice | every chain | 8 of 8 chains, 7,422 flops | `make checks`, S11 |
-| Scan shift, nine top chains | every chain | 9 of 9, 63,882 flops, 8,301 cycles, on the final T5 netlist with the routed S11 slice netlist | `make check-scan-top`, T5 |
+| Scan shift, nine top chains | every chain | 9 of 9, 63,876 flops, 8,300 cycles, top flops at the chain tails, on T8's clock-tree netlist with the routed S12 slice netlist (T5's final netlist: 9 of 9 with the old order); the planted `iso_n`-only clamp fails chain 2 | `make check-scan-top`, T8 |
 | Slice outputs clamped | every one | 2,288 of 2,288 on the final T5 netlist | `scripts/check_clamps.py`, T5 |
 | Four-state, slice reset | control outputs known | pass on the routed slice | `make checks`, S11 |
 | Four-state, top power cycle | top outputs known, served after | pass on the final T5 netlist with the routed S11 slice netlist (7 reply beats correct) | `make check-four-state`, T5 |
 | Flat timing across both levels | met | setup -561 ps (func, slow), hold -185 ps (fast, inside u_slice5 from a top register); 10 of 12 items violated | `make flat-timing`, T5 |
-| IR drop split by level | 3% per rail at 1.25 times the workload | `VDD` 41.2% (top cells), `VSS` 21.7%, `VDDS` 8.4% (slice 1.0%, top pins 7.4%), at a 0.2 toggle rate | `make ir-split`, T5 |
+| IR drop split by level | 3% per rail at 1.25 times the workload | `VDD` 41.2% (top cells), `VSS` 21.7%, `VDDS` 8.4% (slice 1.0%, top pins 7.4%), at a 0.2 toggle rate; on T9's clock-tree database (no top SPEF, a probe): `VDD` 21.1%, and 10.3% with the M9 `VDD` straps of commit 61417c2, `VSS` 9.9%, `VDDS` 7.3%; open | `make ir-split`, T5; `scripts/ir_split.tcl`, T9 |
 
 ## Closed and open
 
@@ -106,25 +123,33 @@ failing case.
 
 Open, with the runs that show them:
 
-- Top timing (T7): setup -131 ps on load data into `u_slice3` and -44 ps on
-  `scan_out`, hold -27 ps at FF inside the reply merge, 124 slew pins; the
-  repair after global routing ran, its margins did not all survive detailed
-  routing. The slice clock feeds now come from the port through buffers in
-  the channels (hold into the slices met).
-- Top clock (T7): port registers spread 118 ps at SS against 62.5 ps; the
-  register tree spreads 208 ps.
-- Top power grid (T7): `VDD` 13.4% in the channel between the slice rows,
-  whose `VDD` bump points are all in the band and margins; the slices'
-  `VDDS` grids became islands when the channel got its M8 pair (the core
-  grid's M9 stubs there block the joins), failing macros and grid.
+- Top timing (T7 sign-off): setup -131 ps on load data into `u_slice3`
+  (T9: -195 ps before repair at global route, repaired by buffering only)
+  and -44 ps on `scan_out` (now driven by a top flop at each port), hold
+  -27 ps at FF inside the reply merge, 124 slew pins. The hold margin at
+  global route is 20 ps (T9's 40 ps was too slow) and a Vt-swap stage
+  (`make -C flow top-eco`) follows the routed top; neither has run on a
+  routed top.
+- Top clock: port registers spread 118 ps at SS against 62.5 ps (T7). The
+  cause, found on T8's tree: the tree builder's upper buffers stand in the
+  channels and drive leaf buffers in the band about 115 um away; T9's top
+  registers arrive 659 to 827 ps late at SS. A register tree built per
+  region is the next step.
+- Top power grid: `VDD` 13.4% at T7's sign-off; the `VDDS` islands of T7
+  and the `VDD` feed of the channel are fixed in the flow and judged only
+  on T9's placed database (every rail in one piece; top-cell `VDD` 10.3% by
+  the project's IR split, still above 3%).
 - Top routing (T7): 6 router violations on M6 at the north row's edges.
-- Top: equiv and rtl fail only on `u_slice0`'s rewired scan inputs; the fix
-  is to stitch the top's flops at the chain tails.
-- Top: the slice's S11 sign-off predates a top RTL attribute that its run
-  reads (levels).
+- Top: equiv and rtl failed only on `u_slice0`'s rewired scan inputs (T7);
+  the top's flops now stand at the chain tails, not yet judged at sign-off.
+- Top: levels failed on T7 while the slice's report predated an RTL
+  attribute; the slice is signed off again (S12), the top's check has not
+  run since.
 - Top views: LEF and one Liberty a corner were written from T5 by `make -C
   flow top-views`; views of a top that fails sign-off are not a release.
-- Top DRC: not run on T7 (see the Top DRC row above).
+- Top DRC: not run on T7 or later (see the Top DRC row above).
+- Runs T8 and T9 were not routed; run T10, with all of the fixes above,
+  had not reached detailed routing when this README was written.
 
 ## Known weaknesses
 
