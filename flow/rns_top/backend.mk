@@ -11,7 +11,7 @@
 # tree delay buffers until its latency meets the slice pin arrival plus that
 # delay. The tree's nets get no double-spacing rule, which made the global
 # router take clock nets round the macros in the slice.
-export PRE_CTS_TCL            = $(RNS_FLOW)/scripts/cts_prepare.tcl
+export PRE_CTS_TCL            = $(RNS_FLOW)/scripts/cts_prepare_top.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
                                 -apply_ndr none
@@ -43,9 +43,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(RNS_FLOW)/scripts/route_margins.tcl
 # and the detailed router then took the same range: 86 nets ran short
 # stretches on M8 (run T5). Detailed routing ends at M7 (its range is set
 # before it starts, since it refuses layer arguments), with the flow's own
-# progress arguments.
+# progress arguments. T7's router had 8 violations left from its 14th
+# iteration on and 6 after its 64th, 90 minutes in all; it now stops after
+# 24 iterations, and what is left goes to the routing check.
 export PRE_DETAIL_ROUTE_TCL = $(RNS_FLOW)/scripts/detail_route_layers.tcl
-export DETAILED_ROUTE_ARGS  = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+export DETAILED_ROUTE_ARGS  = -droute_end_iter 24 -verbose 1 -drc_report_iter_step 5
 
 # ============================================================================
 # Final report and GDS

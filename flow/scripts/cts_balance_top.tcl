@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_balance_top.tcl : slice clock pins, captures and register tree
+# cts_balance_top.tcl : slice clock pins, captures and register trees
 # ============================================================================
 
 # The tree builder drives the eight slice clock pins from one level of the
@@ -10,9 +10,11 @@
 # pin until it meets the latest. Each slice's capture flops then take their
 # clock from that slice's own feed, through a trunk and leaf buffers of their
 # own, delayed to the pin arrival plus the middle of the view's clock tree
-# paths, where the slice's port registers launch. Last, buffers at the
-# register tree's root bring its mean to the same target. Arrivals are read
-# at SS on placement parasitics, midway between early and late.
+# paths, where the slice's port registers launch. Last, buffers ahead of
+# each region's register tree (band, channel between the rows, west margin;
+# cts_prepare_top.tcl) bring that region's mean to the same target.
+# Arrivals are read at SS on placement parasitics, midway between early and
+# late.
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
@@ -210,7 +212,31 @@ set band_y    [expr {[[[$block findInst u_slice0] getBBox] yMax] + 6 * $micron}]
 set row_y     [expr {([[[$block findInst u_slice4] getBBox] yMax] + [[[$block findInst u_slice0] getBBox] yMin]) / 2}]
 set spine     [feed_run [$port getNet] $port_x [expr {[$core yMax] - 2 * $micron}] $mid_x $band_y]
 feed_row $spine $band_y $mid_x {u_slice0 u_slice1 u_slice2 u_slice3}
-feed_row [feed_run $spine $mid_x $band_y $mid_x $row_y] $row_y $mid_x {u_slice4 u_slice5 u_slice6 u_slice7}
+set row_spine [feed_run $spine $mid_x $band_y $mid_x $row_y]
+feed_row $row_spine $row_y $mid_x {u_slice4 u_slice5 u_slice6 u_slice7}
+
+# The region roots of the register trees (cts_prepare_top.tcl) hang on the
+# same feeds: the band's along the band, the channel's along the channel
+# between the rows, the west margin's along the band and down the margin.
+# The tree builder had fed them through its own tree from the port, with
+# wires of up to 114 ps and ten delay buffers sized to the slices' view
+# latency (run T10's first tree: registers 130 to 190 ps after the target).
+foreach inst [$block getInsts] {
+  if {![string match clkregion_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set input [$inst findITerm A]
+  $input disconnect
+  switch [$inst getName] {
+    clkregion_band { set net [feed_run $spine $mid_x $band_y $x $band_y] }
+    clkregion_row  { set net [feed_run $row_spine $mid_x $row_y $x $row_y] }
+    default {
+      set net [feed_run [feed_run $spine $mid_x $band_y $x $band_y] $x $band_y $x $y]
+    }
+  }
+  $input connect $net
+}
 set removed [prune_dead_buffers]
 global_connect
 estimate_parasitics -placement
@@ -354,6 +380,45 @@ foreach slice $slices {
 }
 set target [expr {$target / [llength $slices]}]
 
+# Mean arrival at SS of the register clock pins, captures left out, by the
+# region that cts_prepare_top.tcl gave their flops
+set ::rns_regions [dict create \
+  band_y [[[$block findInst u_slice0] getBBox] yMax] \
+  row_lo [[[$block findInst u_slice4] getBBox] yMax] \
+  row_hi [[[$block findInst u_slice0] getBBox] yMin] \
+  west_x [[[$block findInst u_slice0] getBBox] xMin]]
+
+proc region_of {inst} {
+  lassign [$inst getLocation] x y
+  if {$y >= [dict get $::rns_regions band_y]} {
+    return band
+  } elseif {$y >= [dict get $::rns_regions row_lo] && $y < [dict get $::rns_regions row_hi]} {
+    return row
+  } elseif {$x < [dict get $::rns_regions west_x]} {
+    return west
+  }
+  return other
+}
+
+proc region_means {} {
+  set sums [dict create]
+  set counts [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    if {[string match *capclk* [get_full_name [get_nets -of_objects $pin]]]} {
+      continue
+    }
+    set region [region_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
+    dict incr counts $region
+    dict set sums $region [expr {[dict exists $sums $region] ? [dict get $sums $region] : 0.0}]
+    dict set sums $region [expr {[dict get $sums $region] + [dict get $corners slow]}]
+  }
+  set means [dict create]
+  dict for {region sum} $sums {
+    dict set means $region [expr {$sum / [dict get $counts $region]}]
+  }
+  return $means
+}
+
 proc register_mean {} {
   set sum 0.0
   set count 0
@@ -367,31 +432,44 @@ proc register_mean {} {
   return [expr {$sum / $count}]
 }
 
-set root [get_cells -quiet clkbuf_regs_0_*]
-if {[llength $root] != 1} {
-  error "cts_balance_top.tcl: no single root of the register tree"
+# Each region's root gets delay buffers until its registers' mean meets the
+# target; a region already past the target is reported as it is
+set roots [lsort [lmap inst [$block getInsts] {
+  expr {[string match clkregion_* [$inst getName]] ? [$inst getName] : [continue]}
+}]]
+if {![llength $roots]} {
+  error "cts_balance_top.tcl: no region roots (clkregion_*) of the register trees"
 }
-set root_inst [sta::sta_to_db_inst $root]
-lassign [$root_inst getLocation] root_x root_y
-set before [register_mean]
-if {$before < $target - 12e-12} {
-  set step 25e-12
+set before [region_means]
+foreach name $roots {
+  set region [string range $name [string length clkregion_] end]
+  if {![dict exists $before $region]} {
+    puts "cts_balance_top: region $region has no registers left"
+    continue
+  }
+  set root_inst [$block findInst $name]
+  lassign [$root_inst getLocation] root_x root_y
+  set step 30e-12
   set count 0
-  while {[register_mean] < $target - 12e-12 && $count < 16} {
-    set now [register_mean]
+  while {[dict get [region_means] $region] < $target - 12e-12 && $count < 24} {
+    set now [dict get [region_means] $region]
     set batch [expr {max(1, int(($target - $now) / $step * 0.8))}]
     for {set index 0} {$index < $batch} {incr index} {
-      clock_buffer [$root_inst findITerm A] clkbalance_top_$count $root_x $root_y
+      set offset [expr {round(($count / 2 + 1) * 2.16 * $micron) * ($count % 2 ? -1 : 1)}]
+      clock_buffer [$root_inst findITerm A] clkbalance_${region}_$count [expr {$root_x + $offset}] $root_y
       incr count
     }
     global_connect
     estimate_parasitics -placement
-    set step [expr {max(10e-12, ([register_mean] - $now) / $batch)}]
+    set step [expr {max(10e-12, ([dict get [region_means] $region] - $now) / $batch)}]
   }
   incr added $count
+  puts [format "cts_balance_top: region %s registers at %.1f to %.1f ps against target %.1f ps with %d buffers" \
+          $region [expr {[dict get $before $region] * 1e12}] [expr {[dict get [region_means] $region] * 1e12}] \
+          [expr {$target * 1e12}] $count]
 }
-puts [format "cts_balance_top: register mean %.1f to %.1f ps against target %.1f ps" \
-        [expr {$before * 1e12}] [expr {[register_mean] * 1e12}] [expr {$target * 1e12}]]
+puts [format "cts_balance_top: register mean %.1f ps against target %.1f ps" \
+        [expr {[register_mean] * 1e12}] [expr {$target * 1e12}]]
 
 if {$added} {
   detailed_placement
