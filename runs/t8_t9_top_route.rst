@@ -1,14 +1,15 @@
 ==========================================================
-T8 and T9: Scan Tails, One Switched Grid, Spread Delays
+T8 to T10: Scan Tails, One Switched Grid, Region Trees
 ==========================================================
 
 The build folder of the earlier runs was gone on a new machine, so the slice
 was rebuilt first (run S12, below) and the top after it. T8 started from
 commit 959e5b8 and was stopped during its global-route repair; T9 took
 T8's placement (the same synthesis, floorplan and placement files, copied
-into a build folder of its own) and ran from the clock tree to GDS with the
-flow of commit df3b9bf, which changes only the clock tree balance script.
-The sign-off run of T9 is reported at the end.
+into a build folder of its own) and ran from the clock tree with the flow
+of commit df3b9bf, which changes only the clock tree balance script; it
+did not reach detailed routing. T10 ran from synthesis with the fixes of
+both and, from its clock tree on, with register trees built by region.
 
 S12: the slice again
 ====================
@@ -144,14 +145,59 @@ On T9's clock-tree database, before routing:
 These are probes on a placed database with the project's own script, not
 sign-off figures, and all three rails stay above the 3% limit.
 
-T10
-===
+T10: register trees by region
+=============================
 
-T10 started from commit d9b031f (all of the above: tails, switched grid,
-``VDD`` feeds, BUFx24 delay chains spread, 20 ps hold margin) in the main
-build folder. It could not reach detailed routing and sign-off before this
-session's results had to be committed; the stage it had reached is in the
-runs table.
+T10 ran synthesis to placement from commit d9b031f (all of the above, with
+the ``VDD`` feeds and the 20 ps hold margin) in the main build folder, and
+its clock tree from commit 67e41d5, which builds the register tree by region
+(``flow/scripts/cts_prepare_top.tcl`` and the register section of
+``cts_balance_top.tcl``). Before the tree builder, the top's core_clk
+registers in the band (1,887), the channel between the rows (230) and the
+west margin (150) each move onto a root buffer of their own at their
+centre; the 2,176 capture flops stay out, since they move to their slices'
+feeds after the tree. The tree builder then grows a tree under each root.
+After the tree, each root hangs on the slice feeds (the band's along the
+band, the channel's along the channel, the west margin's along the band and
+down the margin) and gets delay buffers until its registers' mean meets the
+target.
+
+Two first attempts of T10's tree were stopped and corrected: with the
+captures counted in, the channel's tree held 1,318 sinks and arrived 253 ps
+after the target; with the roots left on the tree builder's own net, they
+came behind two long wires (114 and 96 ps) and ten delay buffers that it had
+sized to the slices' view latency, 130 to 190 ps after the target. The
+third:
+
+::
+
+    cts_balance_top: region band registers at 295.4 to 729.5 ps against target 731.8 ps with 16 buffers
+    cts_balance_top: region row registers at 521.6 to 724.4 ps against target 731.8 ps with 8 buffers
+    cts_balance_top: region west registers at 481.0 to 738.7 ps against target 731.8 ps with 10 buffers
+
+.. list-table:: Register tree of T9 and T10 (``clock_report_top.tcl`` on the tree database, placement parasitics)
+   :header-rows: 1
+
+   * - Figure
+     - T9
+     - T10
+   * - top registers, late arrival at SS
+     - 659 to 827 ps
+     - 749 to 822 ps
+   * - top registers, late arrival at FF
+     - 421 to 562 ps
+     - 469 to 535 ps
+   * - hold endpoints after the tree, worst
+     - 2,439, -152.2 ps
+     - 646, -78.6 ps
+   * - hold buffers to +5.0 ps
+     - 2,270
+     - 1,326
+
+Detailed routing of the top now stops after 24 iterations (T7 had 8
+violations left from its 14th iteration to its 64th, 90 minutes in all).
+T10 was still in its global-route stage when this record was written; the
+runs table gives the stage it had reached.
 
 What was not done
 =================
@@ -165,12 +211,9 @@ What was not done
 - Top DRC did not run: the deck checks 422 windows of the top, about five
   hours at four jobs by the pace of an earlier probe (1.3 windows a
   minute).
-- The register tree's spread (a level-6 buffer in the middle channel feeding
-  leaves in the band 115 um away; late arrivals 659 to 827 ps at SS) is
-  the cause of the port-register skew and of most hold repair. Two tree
-  builder settings tried on T8's placement did not change it. A tree built
-  per region (band, channel between the rows, margins), balanced like the
-  slice feeds, is the next step; it is not built.
+- The register tree per region (T10) halves the spread on placement
+  parasitics; whether the port-register skew meets 62.5 ps at sign-off is
+  not known until a routed top is signed off.
 - The load path into ``u_slice3`` (-194.8 ps before repair at global route,
   -130.7 ps at T7's sign-off) crosses the top from the west margin in one
   cycle; it is repaired by buffering only.

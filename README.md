@@ -49,13 +49,14 @@ Since T7 the flow stitches the top's flops at the tails of the scan chains
 slices' `VDDS` grids into one, feeds `VDD` to the channel between the rows
 through M9 straps over the slices, spreads the clock delay chains and
 keeps 20 ps of hold margin at global route. These were judged on trial and
-placed databases only (runs T8 and T9, record
+placed databases only (runs T8 to T10, record
 [runs/t8_t9_top_route.rst](runs/t8_t9_top_route.rst)): the nine-chain scan
 shift passes, `check_power_grid` finds every rail in one piece, and the
 project's IR split halves the top-cell `VDD` drop. No top of this series
 has been routed yet: T9's hold repair at a 40 ps margin was too slow to
 reach detailed routing. The register tree's own spread is the open cause of
-the port-register skew and of most hold repair.
+the port-register skew and of most hold repair; T10 builds the register
+trees by region, which halves their spread on its tree database.
 
 The RTL is frozen at commit f6fed17 and has changed twice since, at 8d3b7bc
 (reply merge by column, for finding L1) and at c5ece0e (the sequencer's
@@ -131,10 +132,11 @@ Open, with the runs that show them:
   (`make -C flow top-eco`) follows the routed top; neither has run on a
   routed top.
 - Top clock: port registers spread 118 ps at SS against 62.5 ps (T7). The
-  cause, found on T8's tree: the tree builder's upper buffers stand in the
-  channels and drive leaf buffers in the band about 115 um away; T9's top
-  registers arrive 659 to 827 ps late at SS. A register tree built per
-  region is the next step.
+  cause, found on T8's tree: the tree builder's upper buffers stood in the
+  channels and drove leaf buffers in the band about 115 um away (T9's top
+  registers 659 to 827 ps late at SS). The register trees are now built by
+  region: 749 to 822 ps at SS on T10's tree database, and hold after the
+  tree needs 1,326 buffers instead of 2,270; not yet judged at sign-off.
 - Top power grid: `VDD` 13.4% at T7's sign-off; the `VDDS` islands of T7
   and the `VDD` feed of the channel are fixed in the flow and judged only
   on T9's placed database (every rail in one piece; top-cell `VDD` 10.3% by
