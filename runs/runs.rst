@@ -253,3 +253,14 @@ banks.
      - not run
      - not recorded
      - ``t8_t9_top_route.rst``
+   * - T10
+     - rns_top
+     - d9b031f to placement, 67e41d5 from the clock tree, S12 slice views
+     - global route; its hold repair (20 ps margin, 4,236 endpoints) running when this table was written
+     - 0 at placement (ideal clocks)
+     - 0 (same)
+     - +5.0 after the tree (flow, 1,326 buffers; 646 endpoints before repair); -36.1 at global route before its hold repair
+     - 0 (15 minutes)
+     - not run yet
+     - not recorded
+     - ``t8_t9_top_route.rst``

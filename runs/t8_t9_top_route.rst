@@ -196,14 +196,22 @@ third:
 
 Detailed routing of the top now stops after 24 iterations (T7 had 8
 violations left from its 14th iteration to its 64th, 90 minutes in all).
-T10 was still in its global-route stage when this record was written; the
-runs table gives the stage it had reached.
+T10's global route ended at no overflow in 15 minutes (M7 4.48% used, M8
+0). repair_design added 2,228 buffers on 1,336 nets in 27 minutes. The hold
+repair then found 4,236 endpoints inside its 20 ps margin, the worst
+``u_load_route/credit_q[7]/D`` at -36.1 ps; it works one endpoint at a time
+(about 45 a minute in T9), and it was still running when this record was
+written, so T10 has not reached detailed routing either. With T7's 10 ps the
+same repair had taken 456 buffers and a few minutes, and T7 reached
+sign-off 27 ps short at FF: neither margin both fits the time and survives
+routing. A hold ECO on the routed top (buffers, not only the Vt swaps of
+``top-eco``) is the step that this calls for; it is not built.
 
 What was not done
 =================
 
-- No top layout of this session reached detailed routing, so the top has no
-  sign-off run here: T7's remains the last (``rns_top_signoff_t7.txt``).
+- No top of runs T8 to T10 reached detailed routing, so the top has no new
+  sign-off run: T7's remains the last (``rns_top_signoff_t7.txt``).
   The fixes above are judged by trials and probes only: the stitching by
   the nine-chain shift on T8's tree netlist, the grid by
   ``check_power_grid`` and the IR split, the delay chains by the hold

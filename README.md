@@ -128,9 +128,10 @@ Open, with the runs that show them:
   (T9: -195 ps before repair at global route, repaired by buffering only)
   and -44 ps on `scan_out` (now driven by a top flop at each port), hold
   -27 ps at FF inside the reply merge, 124 slew pins. The hold margin at
-  global route is 20 ps (T9's 40 ps was too slow) and a Vt-swap stage
-  (`make -C flow top-eco`) follows the routed top; neither has run on a
-  routed top.
+  global route is 20 ps, still slow (T10: 4,236 endpoints inside it; T9's
+  40 ps: 7,068), and a Vt-swap stage (`make -C flow top-eco`) follows the
+  routed top; a hold ECO with buffers on the routed top is needed and not
+  built.
 - Top clock: port registers spread 118 ps at SS against 62.5 ps (T7). The
   cause, found on T8's tree: the tree builder's upper buffers stood in the
   channels and drove leaf buffers in the band about 115 um away (T9's top
