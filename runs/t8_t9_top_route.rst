@@ -142,8 +142,14 @@ On T9's clock-tree database, before routing:
   straps are in the flow from that commit on; a floorplan of it ran
   (``pdn_vdd_feed: 24 VDD straps on M9 over the slices, 72 vias``).
 
+On T10's tree database, with the straps built by the flow and the register
+trees by region, the same split gives top-cell ``VDD`` 9.8%, ``VSS`` 9.9%
+(slice pins 8.7%) and ``VDDS`` 7.3% (slice pins 6.3%).
+
 These are probes on a placed database with the project's own script, not
-sign-off figures, and all three rails stay above the 3% limit.
+sign-off figures, and all three rails stay above the 3% limit; the drop
+that the top's grid gives the slices' ``VSS`` and ``VDDS`` pins is now as
+large as the top cells' ``VDD`` drop.
 
 T10: register trees by region
 =============================

@@ -109,7 +109,7 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 | Four-state, slice reset | control outputs known | pass on the routed slice | `make checks`, S11 |
 | Four-state, top power cycle | top outputs known, served after | pass on the final T5 netlist with the routed S11 slice netlist (7 reply beats correct) | `make check-four-state`, T5 |
 | Flat timing across both levels | met | setup -561 ps (func, slow), hold -185 ps (fast, inside u_slice5 from a top register); 10 of 12 items violated | `make flat-timing`, T5 |
-| IR drop split by level | 3% per rail at 1.25 times the workload | `VDD` 41.2% (top cells), `VSS` 21.7%, `VDDS` 8.4% (slice 1.0%, top pins 7.4%), at a 0.2 toggle rate; on T9's clock-tree database (no top SPEF, a probe): `VDD` 21.1%, and 10.3% with the M9 `VDD` straps of commit 61417c2, `VSS` 9.9%, `VDDS` 7.3%; open | `make ir-split`, T5; `scripts/ir_split.tcl`, T9 |
+| IR drop split by level | 3% per rail at 1.25 times the workload | `VDD` 41.2% (top cells), `VSS` 21.7%, `VDDS` 8.4% (slice 1.0%, top pins 7.4%), at a 0.2 toggle rate; on T9's clock-tree database (no top SPEF, a probe): `VDD` 21.1%, and 10.3% with the M9 `VDD` straps of commit 61417c2; on T10's: `VDD` 9.8%, `VSS` 9.9% (slice pins 8.7%), `VDDS` 7.3% (slice pins 6.3%); open | `make ir-split`, T5; `scripts/ir_split.tcl`, T9 and T10 |
 
 ## Closed and open
 
