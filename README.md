@@ -53,10 +53,12 @@ placed databases only (runs T8 to T10, record
 [runs/t8_t9_top_route.rst](runs/t8_t9_top_route.rst)): the nine-chain scan
 shift passes, `check_power_grid` finds every rail in one piece, and the
 project's IR split halves the top-cell `VDD` drop. No top of this series
-has been routed yet: T9's hold repair at a 40 ps margin was too slow to
-reach detailed routing. The register tree's own spread is the open cause of
+has been routed yet: the hold repair at global route, one endpoint at a
+time, took too long at 40 ps (T9, 7,068 endpoints) and at 20 ps (T10, 4,236)
+to reach detailed routing. The register tree's own spread was the cause of
 the port-register skew and of most hold repair; T10 builds the register
-trees by region, which halves their spread on its tree database.
+trees by region, which halves their spread on its tree database. A hold
+ECO with buffers on the routed top is the next step.
 
 The RTL is frozen at commit f6fed17 and has changed twice since, at 8d3b7bc
 (reply merge by column, for finding L1) and at c5ece0e (the sequencer's
