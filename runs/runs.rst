@@ -256,10 +256,10 @@ banks.
    * - T10
      - rns_top
      - d9b031f to placement, 67e41d5 from the clock tree, S12 slice views
-     - global route; its hold repair (20 ps margin, 4,236 endpoints) running when this table was written
+     - global route; its hold repair (20 ps margin, 4,236 endpoints) at -0.6 ps after 45 minutes, still running when this table was written
      - 0 at placement (ideal clocks)
      - 0 (same)
-     - +5.0 after the tree (flow, 1,326 buffers; 646 endpoints before repair); -36.1 at global route before its hold repair
+     - +5.0 after the tree (flow, 1,326 buffers; 646 endpoints before repair); -36.1 at global route before its hold repair, setup +10.0 there
      - 0 (15 minutes)
      - not run yet
      - not recorded

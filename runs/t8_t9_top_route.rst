@@ -205,8 +205,10 @@ violations left from its 14th iteration to its 64th, 90 minutes in all).
 T10's global route ended at no overflow in 15 minutes (M7 4.48% used, M8
 0). repair_design added 2,228 buffers on 1,336 nets in 27 minutes. The hold
 repair then found 4,236 endpoints inside its 20 ps margin, the worst
-``u_load_route/credit_q[7]/D`` at -36.1 ps; it works one endpoint at a time
-(about 45 a minute in T9), and it was still running when this record was
+``u_load_route/credit_q[7]/D`` at -36.1 ps (setup had ended at +10.0 ps
+in the flow's view, the load data into ``u_slice3`` last). It works one
+endpoint at a time: after 45 minutes, 4,430 iterations, it had brought the
+last of them to -0.6 ps and was still running when this record was
 written, so T10 has not reached detailed routing either. With T7's 10 ps the
 same repair had taken 456 buffers and a few minutes, and T7 reached
 sign-off 27 ps short at FF: neither margin both fits the time and survives
