@@ -53,9 +53,11 @@ placed databases only (runs T8 to T10, record
 [runs/t8_t9_top_route.rst](runs/t8_t9_top_route.rst)): the nine-chain scan
 shift passes, `check_power_grid` finds every rail in one piece, and the
 project's IR split halves the top-cell `VDD` drop. No top of this series
-has been routed yet: the hold repair at global route, one endpoint at a
-time, took too long at 40 ps (T9, 7,068 endpoints) and at 20 ps (T10, 4,236)
-to reach detailed routing. The register tree's own spread was the cause of
+has been routed yet: the hold repair at global route works one endpoint at
+a time, and at 40 ps (T9, 7,068 endpoints) it was stopped after 50 minutes
+at a third of them; at 20 ps (T10, 4,236) it took about 45 minutes, and T10,
+whose tree was redone twice, was still in that stage when these results
+were committed. The register tree's own spread was the cause of
 the port-register skew and of most hold repair; T10 builds the register
 trees by region, which halves their spread on its tree database. A hold
 ECO with buffers on the routed top is the next step.
@@ -130,10 +132,10 @@ Open, with the runs that show them:
   (T9: -195 ps before repair at global route, repaired by buffering only)
   and -44 ps on `scan_out` (now driven by a top flop at each port), hold
   -27 ps at FF inside the reply merge, 124 slew pins. The hold margin at
-  global route is 20 ps, still slow (T10: 4,236 endpoints inside it; T9's
-  40 ps: 7,068), and a Vt-swap stage (`make -C flow top-eco`) follows the
-  routed top; a hold ECO with buffers on the routed top is needed and not
-  built.
+  global route is 20 ps (T10: 4,236 endpoints inside it, about 45 minutes;
+  T9's 40 ps: 7,068), and a Vt-swap stage (`make -C flow top-eco`) follows
+  the routed top; a hold ECO with buffers on the routed top is needed and
+  not built.
 - Top clock: port registers spread 118 ps at SS against 62.5 ps (T7). The
   cause, found on T8's tree: the tree builder's upper buffers stood in the
   channels and drove leaf buffers in the band about 115 um away (T9's top
