@@ -78,6 +78,16 @@ if {![info exists ::rns_timing_view]} {
 }
 
 # ============================================================================
+# Design rules
+# ============================================================================
+
+# The cells' own slew limit, 320 ps, on every pin of the design. The slices'
+# timing views give their input pins none, so without it a net into the
+# slices is not judged at their pins: in run T10 one BUFx10 drove
+# load_data[33] of four slices and the far pin saw 1,356 ps.
+set_max_transition 320 [current_design]
+
+# ============================================================================
 # core_clk ports
 # ============================================================================
 

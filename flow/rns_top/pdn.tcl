@@ -43,7 +43,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3  -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 6.48 -offset 0.513 -nets {VDD VSS}
+# The M6 pairs stand clear of the slice rows' edges (y = 12, 152, 164 and
+# 304 um), 0.94 um from the nearest. At offset 0.513 um a VDD strap ended
+# 7 nm inside the north row (163.719 to 164.007 um), where the slices'
+# south strip is open to routing, and the router left M6 wires 25 nm from
+# it (M6.S.1 wants 32 nm): 3, 5 and 5 spacings in runs T10, T11 and T12,
+# and T12's 10 DRC markers.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 6.48 -offset 2.698 -nets {VDD VSS}
 # M7 straps as over the slices carry the mesh down to M6. A stack from M5
 # straight to M8 left M6 landings as tall as the M8 strap (M6.W.2, at most
 # 640 nm) and V6 cuts closer than 45 nm (V6.S.1-2-3), 2,940 and 42 markers

@@ -227,3 +227,6 @@ puts "pdn_join: VDDS pins on [llength [$pin getBoxes]] M9 straps"
 
 # VDD straps over the slices, from the band to the channel between the rows
 source $::env(RNS_FLOW)/rns_top/pdn_vdd_feed.tcl
+
+# A second VDD strap on M7 in the west margin, under its M9 strap
+source $::env(RNS_FLOW)/rns_top/pdn_margin_feed.tcl

@@ -35,9 +35,14 @@ set_propagated_clock [all_clocks]
 set_max_transition 320 [current_design]
 set_dont_use $::env(DONT_USE_CELLS)
 
-set setup_margin 5
+# Run T12 (margins 5 ps and 20%): the repair took setup from -52.8 to
+# +5.2 ps (42 resizes) and the new detailed route moved it by 16 ps, to
+# -11.1 ps on one endpoint at sign-off, with 7 pins over the slew limit
+# (worst 444 ps at SS). The setup margin is
+# now 20 ps and the slew margin 30%, as in the repair after global routing.
+set setup_margin 20
 set hold_margin  5
-set slew_margin  20
+set slew_margin  30
 
 proc eco_status {when} {
   sta::with_output_to_variable slews {
