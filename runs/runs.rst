@@ -286,3 +286,14 @@ banks.
      - 10 markers (M6.S.1) before the route ECO; 19 router violations after it, 14 of them at routing obstructions
      - not recorded
      - ``t12_top.rst``
+   * - T13
+     - rns_top
+     - 56ef43f (SDC slew limit, M6 grid off the row edges, edge strips from the outline and on M7, west margin M7 strap, route ECO margins), S12 slice views
+     - GDS, route ECO and Vt swaps; full sign-off before the route ECO and of the final layout (recorded)
+     - -64.2 (sign-off, 16 endpoints; -35.7 before the route ECO)
+     - -358.7 (sign-off)
+     - +4.5 (sign-off; -13.6 before the route ECO)
+     - 0 (12 minutes)
+     - clean (422 windows), before and after the route ECO; 3 router violations at routing obstructions
+     - 5,328
+     - ``t13_top.rst``

@@ -31,25 +31,26 @@ Its last timing misses after routing are closed by a threshold-voltage ECO
 on the routed layout, a flow stage of its own.
 
 The top `rns_top` is routed to GDS with the slice GDS merged. The
-reference layout is now run T12 (record [runs/t12_top.rst](runs/t12_top.rst),
-excerpt [runs/rns_top_signoff_t12.txt](runs/rns_top_signoff_t12.txt)),
-built with `make -C flow top-eco`, whose new stage `top-route-eco`
-repairs slew, setup and hold on the extracted routed wires and routes
-again before the Vt swaps. Its layout before the route ECO was signed off
-in full: 23 checks passed (LVS included, hold met at every corner, clock
-pin slew met), and slack (-52.8 ps), electrical (58 slew pins), routing,
-ir, drc (10 markers of M6.S.1) and record were open. The final layout,
-after the route ECO, was judged on six checks: setup -11.1 ps on 1
-endpoint, hold met, 7 slew pins, clock slew met, LVS pass, `VDD` drop
-2.33% against the top's 1.8% (other rails met) and 19 router violations,
-5 of them M6 spacings to a `VDD` strap of the top's M6 grid at the north
-row's lower edge and 14 against the new routing obstructions (not drawn,
-so they give no DRC marker). DRC and the other checks were not run on the
-final layout. Each open item is in `signoff/pending` with its figure and
-cause. The top is therefore not signed off. T10, the layout before, had
-setup -17.9 ps, hold -3.1 ps, 159 slew pins, clock slew on 19 pins and
-`VDD` 4.40%; T11 (grid on the bump rows, commit 591b06e) had 8 router
-shorts inside u_slice1 and an LVS short, which T12's edge strips removed.
+reference layout is now run T13 (record [runs/t13_top.rst](runs/t13_top.rst),
+excerpt [runs/rns_top_signoff_t13.txt](runs/rns_top_signoff_t13.txt)),
+built from synthesis with `make -C flow top-eco` at commit 56ef43f: the
+320 ps slew limit in the project's SDC, the top grid's M6 pairs off the
+slice rows' edges, routing obstructions over the slices' edge strips from
+the outline and on M7, a second `VDD` M7 strap in the west margin and
+wider route ECO margins. Its final layout was signed off in full
+(`--record`): 23 checks passed, LVS included, hold met at every corner,
+and the router's violations fell from 19 (T12) to 3, all M2 spacings
+against the undrawn obstructions. Open: setup -64.2 ps (16 endpoints into
+`u_slice3`, made worse by the route ECO's buffering), 7 slew pins (3 on
+the clock trunk, judged for the first time now that the SDC limits every
+pin), clocks (port skew 99.7 ps and 271.5 ps clock pin slew on one leaf
+whose registers lie 150 um apart behind a wire buffer of the tree
+builder) and IR (`VDD` 2.67%, `VSS` 2.37% at a clock wire buffer in a
+channel). DRC is clean on the tool's 422 of 2,108 windows, and the run's
+figures are the top's row in `runs/signoff.csv`. Each open item is in
+`signoff/pending` with its figure and cause. The top is therefore not
+signed off. T12 had setup -11.1 ps, 7 slew pins (clock trunk not judged),
+clocks met, `VDD` 2.33% and 19 router violations.
 
 The RTL is frozen at commit f6fed17 and has changed twice since, at 8d3b7bc
 (reply merge by column, for finding L1) and at c5ece0e (the sequencer's
@@ -86,23 +87,23 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 | Slice clock latency at SS | | 361 to 456 ps, mean 404 ps | `make targets-report`, S11 |
 | Slice cells | nearest 24,000 after synthesis | 25,114 synthesized; 32,299 routed (8,820 buffers, 7,426 registers) | S11 |
 | Top's own cells after synthesis | 16,000 planned | 18,063 | T1 |
-| Top global route | no overflow | 0 in 16 minutes (T10: 0 in 13; T12's first try with a south edge strip: 1 on M6) | T12 |
+| Top global route | no overflow | 0 in 12 minutes (T12: 0 in 16; T12's first try with a south edge strip: 1 on M6) | T13 |
 | Top hold after the tree | 0 | +5.0 ps with 1,326 buffers (flow, placement parasitics; T9 2,270, T7 4,008; T8 with BUFx4 delay chains -92.1 ps) | T10 |
-| Top setup, hold at sign-off | 0 | setup -11.1 ps (SS, 1 endpoint, `u_pwr_seq/iso_n[3]` to `u_slice4/scan_in[5]`), hold met at every corner; before the route ECO -52.8 ps; T10 -17.9 and -3.1 ps; open | sign-off `--only`, T12 final; full sign-off, T12 before the route ECO |
-| Top slew, capacitance at sign-off | Liberty and SDC limits | 7 pins over the slew limit at SS (worst 444 ps), 1 at TT and FF (before the route ECO 58; T10 159, T11 126); capacitance met; open | sign-off `--only`, T12 final |
-| Top IR drop at sign-off, own share | 1.8% per rail | `VDD` 2.33% (16.3 mV in the west margin), `VSS` and `VDDS` met (T10 `VDD` 4.40%, `VSS` 1.91%; T11 `VDD` 2.47%); open | sign-off `--only`, T12 final |
-| Top LVS, routing | clean | LVS pass; 19 router violations: 5 M6 spacings to the `VDD` strap at the north row's lower edge and 14 against the routing obstructions over the slices' edge strips (not drawn); T11: 8 shorts and an LVS short; open | sign-off `--only`, T12 final |
-| Top DRC | clean | 10 markers of M6.S.1, all at the router's M6 spacings to the `VDD` strap, 422 windows in 52 minutes at 7 jobs (before the route ECO); not run on the final layout; open | sign-off, T12 before the route ECO |
-| Top power at the workload | | 159.5 mW | sign-off, T12 before the route ECO |
-| Top SLVT share | at most 25% | 13.9% of cells, 12.3% of area | `make targets-report`, T10 |
-| Top clock balanced to slice latency (R7) | within 62 ps of the mean | met at every corner (T7: 118 ps at SS); top registers 728 to 820 ps at SS on the routed layout; clock pin slew at TT 137 ps on 19 of 4,500 pins against 60 ps, open | sign-off and `make targets-report`, T10 |
+| Top setup, hold at sign-off | 0 | setup -64.2 ps (SS, 16 endpoints, `u_load_route/head_q[56]` to `u_slice3/load_data[56]`), hold met at every corner; before the route ECO -35.7 ps and hold -13.6 ps; T12 -11.1 ps; open | sign-off, T13 final and before the route ECO |
+| Top slew, capacitance at sign-off | Liberty and SDC limits | 7 pins over 320 ps at SS (worst 1,162 ps at the clock trunk's `wire12299/A`, then `clkbuf_0_core_clk/A` 709 ps), 4 at TT and FF; before the route ECO 51; T12 7 (clock trunk not judged then); capacitance met; open | sign-off, T13 final |
+| Top IR drop at sign-off, own share | 1.8% per rail | `VDD` 2.67% and `VSS` 2.37% at the clock wire buffer `wire12299` in the north row's east channel, `VDDS` met (T12 `VDD` 2.33% in the west margin, now fed by a second M7 strap); open | sign-off, T13 final |
+| Top LVS, routing | clean | LVS pass; 3 router violations, M2 spacings of 13 nm to the undrawn routing obstructions at the slice outlines (T12: 19); open | sign-off, T13 final |
+| Top DRC | clean | clean on 422 of 2,108 windows (the tool's sample) in 51 minutes at 7 jobs, and on the layout before the route ECO; T12: 10 markers of M6.S.1 at the `VDD` strap on the row edge | sign-off, T13 final and before the route ECO |
+| Top power at the workload | | 159.9 mW | sign-off, T13 final |
+| Top SLVT share | at most 25% | 12.96% of cells, 11.62% of area | `make targets-report`, T13 |
+| Top clock balanced to slice latency (R7) | within 62 ps of the mean | port skew 99.7 ps at SS (16 of 690 port registers), 100.1 ps at FF (119), at `u_pwr_seq/pwr_off_ack` behind a wire buffer of the tree builder (T12 met); clock pin slew at TT 271.5 ps on 11 of 4,500 pins against 60 ps; top registers 731.1 to 941.1 ps at SS; open | sign-off and `make targets-report`, T13 |
 | Scan shift, slice | every chain | 8 of 8 chains, 7,422 flops | `make checks`, S11 |
-| Scan shift, nine top chains | every chain | 9 of 9, 63,876 flops, 8,300 cycles on T10's final netlist with the routed S12 slice netlist; the planted `iso_n`-only clamp fails chain 2 (T8) | `make check-scan-top`, T10 |
-| Slice outputs clamped | every one | 2,288 of 2,288 on the final T10 netlist; the bypassed clamp fails | `make check-clamps`, T10 |
+| Scan shift, nine top chains | every chain | 9 of 9, 63,876 flops, 8,300 cycles on T13's final netlist with the routed S12 slice netlist (1,731 s); the planted `iso_n`-only clamp fails chain 2 (T8) | `make check-scan-top`, T13 |
+| Slice outputs clamped | every one | 2,288 of 2,288 on the final T13 netlist; the bypassed clamp fails | `make check-clamps`, T13 |
 | Four-state, slice reset | control outputs known | pass on the routed slice | `make checks`, S11 |
-| Four-state, top power cycle | top outputs known, served after | pass on the final T10 netlist with the routed S12 slice netlist (7 reply beats correct); the open clamp fails | `make check-four-state`, T10 |
-| Flat timing across both levels | met | on T12's final netlist: setup -46.7 ps (func, slow, `u_pwr_seq/iso_n[3]` into `u_slice4`'s scan input of a reply-buffer flop, against -11.1 ps by sign-off with the slice view) and -33.6 ps (func_off, `u_load_route` into `u_slice3`'s load entries), hold met in every mode and corner; 2 of 12 items violated (T10: 8 of 12, setup -203.3 ps, hold -24.2 ps); open | `make flat-timing`, T12 |
-| IR drop split by level | 3% per rail at 1.25 times the workload | on T10's final layout with its SPEF: `VDD` 12.1% (top cells), `VSS` 9.9% (slice 1.2%, top pins 8.8%), `VDDS` 7.3% (slice 1.0%, top pins 6.3%), at a 0.2 toggle rate; with the grid of 591b06e on T10's tree database `VDD` 3.3%, `VSS` 4.2%, `VDDS` 4.4%; open | `make ir-split`, T10; `scripts/ir_split.tcl`, T10 tree |
+| Four-state, top power cycle | top outputs known, served after | pass on the final T13 netlist with the routed S12 slice netlist (7 reply beats correct); the open clamp fails | `make check-four-state`, T13 |
+| Flat timing across both levels | met | on T13's final netlist: setup -122.4 ps (func and func_off, slow, `u_load_route/head_q[56]` into `u_slice3/u_load_in/entry[194]`, 222 endpoints) and hold -3.1 ps (shift, fast, `pwr_off_req` into `u_pwr_seq/slices_up`); 3 of 12 items violated (T12: 2 of 12, setup -46.7 ps, hold met); open | `make flat-timing`, T13 |
+| IR drop split by level | 3% per rail at 1.25 times the workload | on T13's final layout with its SPEF: `VDD` 4.05% (top cells, worst at the clock wire buffer `wire12264`), `VSS` 4.21% (slice 1.16%, top pins 3.04%, top cells 2.28%), `VDDS` 4.44% (slice 1.01%, top pins 3.43%), at a 0.2 toggle rate (T10: 12.1%, 9.9%, 7.3%); open | `make ir-split`, T13 |
 
 ## Closed and open
 
@@ -117,27 +118,31 @@ failing case.
 
 Open, with the runs that show them:
 
-- Top timing (T12 final, after the route ECO): setup -11.1 ps on one
-  endpoint, which the ECO's new detailed route moved; hold met.
-- Top slew (T12 final): 7 pins over 320 ps at SS. The slices' input pins
-  carry no slew limit in their views and the views' setup is a scalar, so
-  the flow now sets the cells' 320 ps on every pin for its repairs; the
-  project's SDC does not carry it yet, so sign-off still reads no limit at
-  the slice pins.
-- Top IR (T12): `VDD` 2.33% against the top's 1.8%, in the west margin,
-  whose `VDD` comes down one 1.6 um M9 and one M7 strap from the band. By
-  the project's split, `VDDS` and `VSS` can't meet their 3% totals through
-  the top alone, since the slice's own shares (1.0% and 1.2%) exceed their
-  0.75% budget.
-- Top routing and DRC (T12): 5 router spacings on M6 (10 DRC markers before
-  the route ECO) where a `VDD` strap of the top's M6 grid ends 7 nm inside
-  the north row; 14 router violations against the edge strips' routing
-  obstructions, which leave 40 nm to the outline. DRC was not run on the
-  final layout.
-- Record: no full sign-off run of the final layout yet.
-- Own checks (scan, clamps, four-state, targets, IR split) were last run
-  on T10's final netlist, not on T12's; flat timing ran on T12's (2 of 12
-  items violated, setup -46.7 ps).
+- Top clock tree (T13): the tree builder's `-repair_clock_nets` cuts long
+  clock nets with wire buffers. One leaf's registers (up to 150 um apart)
+  ended behind such a buffer, where the stray-sink regrouping, which looks
+  only at region-tree nets, did not see them: port skew 99.7 ps at
+  `pwr_off_ack`, 271.5 ps clock pin slew, and the hold miss after global
+  routing at `credit_q[7]/SI`. The root net and a trunk net run 80 to
+  145 um between wire buffers, at up to 1,162 ps of slew. Next: regroup
+  behind the wire buffers, a root buffer at the port, slew-limited trunk
+  nets.
+- Top timing (T13 final): setup -64.2 ps on 16 endpoints into `u_slice3`;
+  the route ECO's buffering on wire-load estimates made it worse than
+  before the ECO (-35.7 ps); hold met.
+- Top slew (T13 final): 7 pins over 320 ps, 3 on the clock trunk.
+- Top IR (T13): `VDD` 2.67% and `VSS` 2.37% against the top's 1.8%, at a
+  clock wire buffer in the north row's east channel. By the project's
+  split, `VDDS` and `VSS` can't meet their 3% totals through the top
+  alone, since the slice's own shares (1.0% and 1.16%) exceed their 0.75%
+  budget.
+- Top routing (T13): 3 router spacings on M2 against the undrawn routing
+  obstructions at the slice outlines.
+- Own checks on T13's final netlist: scan shift (9 of 9 chains), clamps,
+  four-state and targets pass; flat timing (3 of 12 items violated) and
+  IR split (every rail over 3%) are open. The planted faults of clamps
+  and four-state ran with them and failed as they must; the scan check's
+  planted fault was not rerun on T13.
 - Top views: LEF and one Liberty a corner were written from T5 by `make -C
   flow top-views`. Views of a top that fails sign-off are not a release.
 
@@ -168,8 +173,11 @@ Open, with the runs that show them:
   (about 30 minutes at the top), and a second detailed route in one session
   stopped with a segmentation fault (T10 record), so it runs one round, and
   its new route moves some wires that the repair did not touch (T12: one
-  setup endpoint at -11.1 ps, 7 slew pins). The slice's ECO still swaps
-  threshold-voltage flavours only.
+  setup endpoint at -11.1 ps, 7 slew pins). Its repair sees the new
+  buffers' wires only by wire-load models (the build has no estimated
+  parasitics there): in T13, at a 30% slew margin, it buffered 310 nets
+  with weak buffers and setup went from -35.7 to -64.2 ps after the new
+  route. The slice's ECO still swaps threshold-voltage flavours only.
 - In this OpenROAD build, `read_spef -corner` and a hold query after a cell
   swap stop with a segmentation fault, so the ECO reads one SPEF for both
   corners and plans its swaps from a single query; sign-off judges the result.
