@@ -174,6 +174,24 @@ limit the slew of the trunk's nets; the route ECO's buffering must be
 judged on estimated wires of its own nets, or keep the slew margin of
 T12.
 
+Probe of a fix at the tree stage (not committed)
+===============================================
+
+A trial of the tree stage alone, on T13's placed database in a scratch
+folder, removed the tree builder's wire buffers that hang off a region
+leaf net and drive only register clock pins (their registers return to
+the leaf net) before the stray-sink regrouping. It removed 2 such
+buffers; the regrouping then found 22 registers over 25 um (T13: 17),
+moved 13 and gave the rest 3 new leaves. Read on the two tree databases,
+registers over 25 um from their clock driver went from 11 (worst 149.6 um,
+``credit_q[7]`` behind ``wire12301``) to 6 (worst 143.0 um,
+``u_load_route/credit_back_q[0]`` behind ``wire12268``, a second wire
+buffer in a chain that the trial did not follow), and the tree stage's
+hold repair put in 628 buffers instead of 12. The change was therefore not
+taken into the flow; the next tree-stage change must follow chains of wire
+buffers (or keep the tree builder from buffering leaf nets) and be judged
+on its hold cost at global route.
+
 Own checks on T13's final netlist
 =================================
 
