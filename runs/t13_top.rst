@@ -187,8 +187,10 @@ registers over 25 um from their clock driver went from 11 (worst 149.6 um,
 ``credit_q[7]`` behind ``wire12301``) to 6 (worst 143.0 um,
 ``u_load_route/credit_back_q[0]`` behind ``wire12268``, a second wire
 buffer in a chain that the trial did not follow), and the tree stage's
-hold repair put in 628 buffers instead of 12. The change was therefore not
-taken into the flow; the next tree-stage change must follow chains of wire
+hold repair put in 628 buffers instead of 12 (both found 832 hold
+endpoints; the trial ran at 4 threads, T13 at 8, so the cause of the
+difference is not established). The change was therefore not taken into
+the flow; the next tree-stage change must follow chains of wire
 buffers (or keep the tree builder from buffering leaf nets) and be judged
 on its hold cost at global route.
 
