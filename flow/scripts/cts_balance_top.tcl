@@ -166,15 +166,40 @@ proc feed_row {source line mid_x members} {
   }
 }
 
-# Buffers left without loads go, back up the tree
+# Buffers left without loads go, back up the tree. The tree builder hangs
+# dummy loads (buffers whose output is open) on some leaf nets to even out
+# their loads; they are not loads. Counted as loads, they kept the capture
+# flops' tree from the tree builder alive after its flops had moved to the
+# slices' feeds: 75 buffers and 19 dummy loads on the clock port with no
+# flop behind them, among them a chain of three wire buffers across the
+# north-east slice to a leaf that drove only a dummy load; one of them,
+# wire12299, slewed at 1,162 ps at its input and made the worst VDD and
+# VSS drop of the top (run T13). A net whose only loads are
+# dummy loads goes with them and its driver.
+proc is_dummy_load {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc prune_dead_buffers {} {
   set block [ord::get_db_block]
   set removed 0
+  set dummies 0
   set pruned 1
   while {$pruned} {
     set pruned 0
+    # Dummy loads destroyed in this pass are still in the pass's list
+    set gone [dict create]
     foreach inst [$block getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]]} {
+      if {[dict exists $gone $inst] || ![string match BUF* [[$inst getMaster] getName]]} {
         continue
       }
       set output [$inst findITerm Y]
@@ -182,14 +207,38 @@ proc prune_dead_buffers {} {
         continue
       }
       set net [$output getNet]
-      if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-        $output disconnect
-        odb::dbNet_destroy $net
-        odb::dbInst_destroy $inst
-        incr removed
-        set pruned 1
+      if {[llength [$net getBTerms]]} {
+        continue
       }
+      set loads {}
+      set dead 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        if {![is_dummy_load $iterm]} {
+          set dead 0
+          break
+        }
+        lappend loads [$iterm getInst]
+      }
+      if {!$dead} {
+        continue
+      }
+      foreach load $loads {
+        dict set gone $load 1
+        odb::dbInst_destroy $load
+        incr dummies
+      }
+      $output disconnect
+      odb::dbNet_destroy $net
+      odb::dbInst_destroy $inst
+      incr removed
+      set pruned 1
     }
+  }
+  if {$dummies} {
+    puts "cts_balance_top: $dummies dummy loads removed with the buffers that drove only them"
   }
   return $removed
 }
@@ -383,44 +432,79 @@ foreach slice $slices {
 # further than the limit from its driver moves to the nearest leaf of its
 # region's tree that has room; registers with no leaf in reach are grouped,
 # and each group gets a leaf buffer of its own, driven from the branch net
-# of the nearest leaf.
+# of the nearest leaf. The tree builder's wire buffers (wire*, max_length*)
+# give their nets other names: in run T13 a leaf's registers up to 150 um
+# away hung behind one of them, unseen by a search over the tree builder's
+# net names, and their clock pins slewed at 271 ps at TT. The nets of each
+# region's tree are therefore found by walking down from its root buffer
+# (clkregion_*), whatever their names; wire buffers left without loads go
+# with the dead buffers afterwards.
 proc manhattan {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-proc regroup_stray_sinks {limit_um capacity} {
-  set block [ord::get_db_block]
-  set limit [expr {round($limit_um * [$block getDbUnitsPerMicron])}]
-  # Region-tree nets: driver and register clock pins; leaves drive only registers
-  set leaves {}
-  set strays {}
-  foreach net [$block getNets] {
-    if {![regexp {^clknet_.*clkregion_([a-z]+)_net$} [$net getName] -> region]} {
+# Nets of the tree under a root buffer, each as {net driver}
+proc tree_nets {root} {
+  set nets {}
+  set queue [list [[$root findITerm Y] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} {
       continue
     }
     set driver NULL
-    set sinks {}
-    set buffers 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend sinks $iterm
-      } elseif {[$iterm isInputSignal]} {
-        incr buffers
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && ![is_dummy_load $iterm]} {
+        lappend queue [[$inst findITerm Y] getNet]
       }
     }
-    if {$driver eq "NULL"} {
+    lappend nets [list $net $driver]
+  }
+  return $nets
+}
+
+proc regroup_stray_sinks {limit_um capacity} {
+  set block [ord::get_db_block]
+  set limit [expr {round($limit_um * [$block getDbUnitsPerMicron])}]
+  # Region-tree nets: driver and register clock pins; leaves drive only
+  # registers (and dummy loads) from a tree builder's leaf buffer
+  set leaves {}
+  set strays {}
+  foreach root [$block getInsts] {
+    if {![regexp {^clkregion_([a-z]+)$} [$root getName] -> region]} {
       continue
     }
-    if {$buffers == 0 && [llength $sinks]} {
-      lappend leaves [list $net $driver $region]
-    }
-    foreach iterm $sinks {
-      if {[manhattan [$iterm getInst] $driver] > $limit} {
-        lappend strays [list $iterm $region]
+    foreach entry [tree_nets $root] {
+      lassign $entry net driver
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set sinks {}
+      set buffers 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [is_dummy_load $iterm]} {
+          continue
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend sinks $iterm
+        } elseif {[$iterm isInputSignal]} {
+          incr buffers
+        }
+      }
+      if {$buffers == 0 && [llength $sinks] && [string match clkbuf_* [$driver getName]]} {
+        lappend leaves [list $net $driver $region]
+      }
+      foreach iterm $sinks {
+        if {[manhattan [$iterm getInst] $driver] > $limit} {
+          lappend strays [list $iterm $region]
+        }
       }
     }
   }
@@ -515,6 +599,8 @@ proc regroup_stray_sinks {limit_um capacity} {
 }
 
 incr added [regroup_stray_sinks 25.0 12]
+set removed [prune_dead_buffers]
+puts "cts_balance_top: $removed buffers left without registers by the regrouping removed"
 global_connect
 estimate_parasitics -placement
 
