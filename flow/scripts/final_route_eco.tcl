@@ -23,8 +23,16 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
-# read_spef -corner stops with a segmentation fault here; one read serves
-# both corners, as in the flow's final report
+# The repair keeps a parasitics source of its own, which read_spef does
+# not set: in run T13 it worked on wire-load models (EST-0027), so the
+# nets that it buffered or resized had no wires at all. It thought setup
+# met at +6.7 ps, and after the new route setup was -64.2 ps, 29 ps worse
+# than before the repair. Placement estimates are made first, so that the
+# repair estimates the wires of the nets that it changes; the extracted
+# parasitics then replace them on every net. read_spef -corner stops with
+# a segmentation fault here; one read serves both corners, as in the
+# flow's final report.
+estimate_parasitics -placement
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
@@ -38,11 +46,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Run T12 (margins 5 ps and 20%): the repair took setup from -52.8 to
 # +5.2 ps (42 resizes) and the new detailed route moved it by 16 ps, to
 # -11.1 ps on one endpoint at sign-off, with 7 pins over the slew limit
-# (worst 444 ps at SS). The setup margin is
-# now 20 ps and the slew margin 30%, as in the repair after global routing.
+# (worst 444 ps at SS). Run T13 (margins 20 ps and 30%): 310 buffers on
+# 306 nets, many of them weak buffers on the load broadcast to the slices
+# (the worst path after the new route: two BUFx2 inserted by this repair,
+# 0.17 ns of slew), and setup -64.2 ps. The setup margin stays 20 ps; the
+# slew margin is 20% again.
 set setup_margin 20
 set hold_margin  5
-set slew_margin  30
+set slew_margin  20
 
 proc eco_status {when} {
   sta::with_output_to_variable slews {
@@ -59,6 +70,17 @@ proc elapsed {} {
 eco_status "routed"
 
 # ---------------------------------------------------------------- repair
+# The global route of the database is loaded for an incremental route of
+# the nets that the repair changes. On estimated wires, a setup repair with
+# buffering stopped with GRT-0703 (no segment at a pin position) when it
+# took back a buffer that it had just inserted: the router merged the
+# routes of the buffer's two nets, and the new net had none (trial on
+# T13's routed database). A full global route after the repair instead
+# gave guides that left a pin unvisited on 43 nets, and the detailed route
+# stopped at its connectivity check (DRT-0206, same trial). The setup
+# repair here
+# therefore only sizes cells and swaps their threshold voltage; buffers
+# come from the slew repair and the hold repair, which take none back.
 remove_fillers
 set cells_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
@@ -66,7 +88,8 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
 puts "final_route_eco: repair_design done at [elapsed] s"
 # Gate cloning and pin swaps would reconnect the don't-touch nets from the
 # slice pins to their clamps (see backend.mk)
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+  -sequence sizeup,vt_swap -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 puts "final_route_eco: timing repair done at [elapsed] s"
 eco_status "repaired, estimated wires on changed nets"
