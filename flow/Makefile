@@ -179,10 +179,18 @@ top-route-eco: top-finish
 	    $(TOP) do-6_report && touch $(TOP_OUT)/6_0_route_eco.done; }
 	$(STAMPS) rns_top save
 
-# The slice's threshold-voltage swaps on the routed top, as slice-eco
+# The slice's threshold-voltage swaps on the routed top, as slice-eco, in
+# up to four passes, each in a session of its own, until a pass swaps
+# nothing (final_eco.tcl)
+TOP_LOGS := $(BUILD)/rns_top/logs/asap7/rns_top/base
+
 top-eco: top-route-eco
 	test $(TOP_OUT)/6_0_eco.done -nt $(TOP_OUT)/6_0_route_eco.done || \
-	  { $(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/final_eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	  { for pass in 1 2 3 4; do \
+	      RNS_ECO_PASS=$$pass $(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/final_eco.tcl \
+	        RUN_LOG_NAME_STEM=6_0_eco$$pass || exit 1; \
+	      grep -q "pass $$pass, 0 cells swapped" $(TOP_LOGS)/6_0_eco$$pass.log && break; \
+	    done; \
 	    $(TOP) do-6_report do-gds && touch $(TOP_OUT)/6_0_eco.done; }
 	$(STAMPS) rns_top save
 

@@ -126,10 +126,51 @@ foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 2
           [get_full_name [get_property $path endpoint]] [$chosen getName] [[dict get $swaps $chosen] getName]]
 }
 
+# At the top the flow runs this stage in up to four passes, each in a
+# session of its own (RNS_ECO_PASS 1 to 4), until a pass swaps nothing;
+# each pass plans from the timing after the swaps before it. In run T14 one pass left setup -6.2 ps at one endpoint
+# (u_slice3/load_data[29]; its worst cell had been swapped and the path
+# had more) and two pins 1.0 and 2.3 ps over the 320 ps slew limit at SS.
+# From the second pass on, the driver of each pin within 5% of the slew
+# limit is also made one flavour faster; this comes after the first
+# pass's setup and hold swaps, which change the slews that it reads.
+set pass [expr {[info exists ::env(RNS_ECO_PASS)] ? $::env(RNS_ECO_PASS) : 1}]
+if {$pass >= 2} {
+  set_max_transition [expr {0.95 * 320}] [current_design]
+  sta::with_output_to_variable slews {
+    report_check_types -max_slew -violators
+  }
+  set drivers {}
+  foreach line [split $slews "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin eq ""} {
+      error "final_eco.tcl: slew report names $name, which is no pin"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[lsearch -exact $drivers $inst] < 0} {
+        lappend drivers $inst
+        if {[dict exists $swaps $inst] || [flavour $inst 1] eq ""} {
+          puts "final_eco: no faster flavour for [$inst getName], the driver of $name"
+          continue
+        }
+        dict set swaps $inst [flavour $inst 1]
+        puts "final_eco: slew at $name: [$inst getName] to [[dict get $swaps $inst] getName]"
+      }
+    }
+  }
+}
+
 dict for {inst master} $swaps {
   $inst swapMaster $master
 }
-puts "final_eco: [dict size $swaps] cells swapped"
+puts "final_eco: pass $pass, [dict size $swaps] cells swapped"
 
 if {[dict size $swaps]} {
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
