@@ -297,3 +297,14 @@ banks.
      - clean (422 windows), before and after the route ECO; 3 router violations at routing obstructions
      - 5,328
      - ``t13_top.rst``
+   * - T14
+     - rns_top
+     - 3800376 (tree stage without dead branches, strays behind wire buffers regrouped; route ECO on placement estimates, sizing-only setup repair), 1fa7e65 (Vt swaps in up to four passes, slew swaps); run from the tree stage on T13's placement, S12 slice views
+     - GDS, route ECO and Vt swaps; --only checks before the route ECO; full sign-off of the final layout (recorded)
+     - +9.2 (sign-off; -43.0 before the route ECO, -6.2 after one Vt pass)
+     - 0 (sign-off; -141 before the route ECO)
+     - +10.2 (sign-off; +2.8 before the route ECO)
+     - 0 (9 minutes)
+     - clean (422 windows); 1 router violation at a routing obstruction
+     - 5,325
+     - ``t14_top.rst``

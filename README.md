@@ -31,26 +31,24 @@ Its last timing misses after routing are closed by a threshold-voltage ECO
 on the routed layout, a flow stage of its own.
 
 The top `rns_top` is routed to GDS with the slice GDS merged. The
-reference layout is now run T13 (record [runs/t13_top.rst](runs/t13_top.rst),
-excerpt [runs/rns_top_signoff_t13.txt](runs/rns_top_signoff_t13.txt)),
-built from synthesis with `make -C flow top-eco` at commit 56ef43f: the
-320 ps slew limit in the project's SDC, the top grid's M6 pairs off the
-slice rows' edges, routing obstructions over the slices' edge strips from
-the outline and on M7, a second `VDD` M7 strap in the west margin and
-wider route ECO margins. Its final layout was signed off in full
-(`--record`): 23 checks passed, LVS included, hold met at every corner,
-and the router's violations fell from 19 (T12) to 3, all M2 spacings
-against the undrawn obstructions. Open: setup -64.2 ps (16 endpoints into
-`u_slice3`, made worse by the route ECO's buffering), 7 slew pins (3 on
-the clock trunk, judged for the first time now that the SDC limits every
-pin), clocks (port skew 99.7 ps and 271.5 ps clock pin slew on one leaf
-whose registers lie 150 um apart behind a wire buffer of the tree
-builder) and IR (`VDD` 2.67%, `VSS` 2.37% at a clock wire buffer in a
-channel). DRC is clean on the tool's 422 of 2,108 windows, and the run's
-figures are the top's row in `runs/signoff.csv`. Each open item is in
-`signoff/pending` with its figure and cause. The top is therefore not
-signed off. T12 had setup -11.1 ps, 7 slew pins (clock trunk not judged),
-clocks met, `VDD` 2.33% and 19 router violations.
+reference layout is now run T14 (record [runs/t14_top.rst](runs/t14_top.rst),
+excerpt [runs/rns_top_signoff_t14.txt](runs/rns_top_signoff_t14.txt)), T13's
+top rebuilt from the tree stage with `make -C flow top-eco`: the tree
+stage no longer keeps the tree builder's dead branches (75 buffers and 19
+dummy loads with no flop behind them in T13) and regroups stray registers
+behind its wire buffers; the route ECO repairs on placement estimates of
+the nets that it changes (T13's ran on wire-load models); and the Vt-swap
+stage runs up to four passes and also mends slew (commit 1fa7e65). Its
+final layout was signed off in full (`--record`): setup and hold met at
+every corner, slew met, LVS pass, DRC clean on the tool's 422 of 2,108 windows, and the failed
+checks are down to three, each in `signoff/pending` with its figure and
+cause: clocks (port skew 74.6 ps at `u_pwr_seq/pwr_off_ack` against
+62.5 ps), IR (`VDD` 2.04% at a clock leaf buffer in the west margin
+against 1.8%) and routing (one M2 spacing of 13 nm against an undrawn
+routing obstruction at a slice outline). The top is therefore not signed
+off. T13 had setup -64.2 ps, 7 slew pins, clocks 99.7 ps and 271.5 ps
+clock pin slew, `VDD` 2.67%, `VSS` 2.37% and 3 router violations; the
+run's figures are the top's row in `runs/signoff.csv`.
 
 The RTL is frozen at commit f6fed17 and has changed twice since, at 8d3b7bc
 (reply merge by column, for finding L1) and at c5ece0e (the sequencer's
@@ -87,23 +85,23 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 | Slice clock latency at SS | | 361 to 456 ps, mean 404 ps | `make targets-report`, S11 |
 | Slice cells | nearest 24,000 after synthesis | 25,114 synthesized; 32,299 routed (8,820 buffers, 7,426 registers) | S11 |
 | Top's own cells after synthesis | 16,000 planned | 18,063 | T1 |
-| Top global route | no overflow | 0 in 12 minutes (T12: 0 in 16; T12's first try with a south edge strip: 1 on M6) | T13 |
-| Top hold after the tree | 0 | +5.0 ps with 1,326 buffers (flow, placement parasitics; T9 2,270, T7 4,008; T8 with BUFx4 delay chains -92.1 ps) | T10 |
-| Top setup, hold at sign-off | 0 | setup -64.2 ps (SS, 16 endpoints, `u_load_route/head_q[56]` to `u_slice3/load_data[56]`), hold met at every corner; before the route ECO -35.7 ps and hold -13.6 ps; T12 -11.1 ps; open | sign-off, T13 final and before the route ECO |
-| Top slew, capacitance at sign-off | Liberty and SDC limits | 7 pins over 320 ps at SS (worst 1,162 ps at the clock trunk's `wire12299/A`, then `clkbuf_0_core_clk/A` 709 ps), 4 at TT and FF; before the route ECO 51; T12 7 (clock trunk not judged then); capacitance met; open | sign-off, T13 final |
-| Top IR drop at sign-off, own share | 1.8% per rail | `VDD` 2.67% and `VSS` 2.37% at the clock wire buffer `wire12299` in the north row's east channel, `VDDS` met (T12 `VDD` 2.33% in the west margin, now fed by a second M7 strap); open | sign-off, T13 final |
-| Top LVS, routing | clean | LVS pass; 3 router violations, M2 spacings of 13 nm to the undrawn routing obstructions at the slice outlines (T12: 19); open | sign-off, T13 final |
-| Top DRC | clean | clean on 422 of 2,108 windows (the tool's sample) in 51 minutes at 7 jobs, and on the layout before the route ECO; T12: 10 markers of M6.S.1 at the `VDD` strap on the row edge | sign-off, T13 final and before the route ECO |
-| Top power at the workload | | 159.9 mW | sign-off, T13 final |
-| Top SLVT share | at most 25% | 12.96% of cells, 11.62% of area | `make targets-report`, T13 |
-| Top clock balanced to slice latency (R7) | within 62 ps of the mean | port skew 99.7 ps at SS (16 of 690 port registers), 100.1 ps at FF (119), at `u_pwr_seq/pwr_off_ack` behind a wire buffer of the tree builder (T12 met); clock pin slew at TT 271.5 ps on 11 of 4,500 pins against 60 ps; top registers 731.1 to 941.1 ps at SS; open | sign-off and `make targets-report`, T13 |
+| Top global route | no overflow | 0 in 8 minutes 49 s (T13: 0 in 12) | T14 |
+| Top hold after the tree | 0 | +5.0 ps with 651 buffers on 869 endpoints (flow, placement parasitics; T13 gave up at -87.7 ps with 12) | T14 |
+| Top setup, hold at sign-off | 0 | met at every corner in every mode (hold +10.2 ps, setup +9.2 ps); before the route ECO setup -43.0 ps on 9 endpoints, after one Vt pass -6.2 ps on 1; T13 -64.2 ps | sign-off, T14 final |
+| Top slew, capacitance at sign-off | Liberty and SDC limits | met (before the route ECO 41 pins over 320 ps at SS, after one Vt pass 2 at 321.0 and 322.3 ps; T13 7, worst 1,162 ps on a dead clock branch) | sign-off, T14 final |
+| Top IR drop at sign-off, own share | 1.8% per rail | `VDD` 2.04% (14.3 mV) at the west margin's clock leaf buffer `clkbuf_4_8__f_clkregion_west_net`, `VSS` and `VDDS` met (T13 `VDD` 2.67%, `VSS` 2.37% at dead clock branches); open | sign-off, T14 final |
+| Top LVS, routing | clean | LVS pass; 1 router violation, an M2 spacing of 13 nm to an undrawn routing obstruction at a slice outline (T13: 3); open | sign-off, T14 final |
+| Top DRC | clean | clean on 422 of 2,108 windows (the tool's sample), 24 checks passed in the same run; T13 clean | sign-off, T14 final |
+| Top power at the workload | | 158.6 mW (T13: 159.9) | sign-off, T14 final |
+| Top SLVT share | at most 25% | 12.79% of cells, 11.32% of area | `make targets-report`, T14 |
+| Top clock balanced to slice latency (R7) | within 62 ps of the mean | port skew 74.6 ps at SS (4 of 690 port registers), 78.6 ps at FF (23), at `u_pwr_seq/pwr_off_ack`, one wire buffer of the tree builder below its leaf; clock pin slew met (T13: 99.7 ps and 271.5 ps); top registers 715.5 to 826.7 ps at SS (T13: 731.1 to 941.1); open | sign-off and `make targets-report`, T14 |
 | Scan shift, slice | every chain | 8 of 8 chains, 7,422 flops | `make checks`, S11 |
-| Scan shift, nine top chains | every chain | 9 of 9, 63,876 flops, 8,300 cycles on T13's final netlist with the routed S12 slice netlist (1,731 s); the planted `iso_n`-only clamp fails chain 2 (T8) | `make check-scan-top`, T13 |
-| Slice outputs clamped | every one | 2,288 of 2,288 on the final T13 netlist; the bypassed clamp fails | `make check-clamps`, T13 |
+| Scan shift, nine top chains | every chain | 9 of 9, 63,876 flops, 8,300 cycles on T14's final netlist with the routed S12 slice netlist (1,779 s); the planted `iso_n`-only clamp fails chain 2 (T8) | `make check-scan-top`, T14 |
+| Slice outputs clamped | every one | 2,288 of 2,288 on the final T14 netlist; the bypassed clamp fails | `make check-clamps`, T14 |
 | Four-state, slice reset | control outputs known | pass on the routed slice | `make checks`, S11 |
-| Four-state, top power cycle | top outputs known, served after | pass on the final T13 netlist with the routed S12 slice netlist (7 reply beats correct); the open clamp fails | `make check-four-state`, T13 |
-| Flat timing across both levels | met | on T13's final netlist: setup -122.4 ps (func and func_off, slow, `u_load_route/head_q[56]` into `u_slice3/u_load_in/entry[194]`, 222 endpoints) and hold -3.1 ps (shift, fast, `pwr_off_req` into `u_pwr_seq/slices_up`); 3 of 12 items violated (T12: 2 of 12, setup -46.7 ps, hold met); open | `make flat-timing`, T13 |
-| IR drop split by level | 3% per rail at 1.25 times the workload | on T13's final layout with its SPEF: `VDD` 4.05% (top cells, worst at the clock wire buffer `wire12264`), `VSS` 4.21% (slice 1.16%, top pins 3.04%, top cells 2.28%), `VDDS` 4.44% (slice 1.01%, top pins 3.43%), at a 0.2 toggle rate (T10: 12.1%, 9.9%, 7.3%); open | `make ir-split`, T13 |
+| Four-state, top power cycle | top outputs known, served after | pass on the final T14 netlist with the routed S12 slice netlist (7 reply beats correct); the open clamp fails | `make check-four-state`, T14 |
+| Flat timing across both levels | met | on T14's final netlist: setup -52.4 ps (func and func_off, slow, `u_load_route/head_q[51]` into `u_slice3/u_load_in/entry[189]`, 115 endpoints) and hold -3.2 ps (shift, fast, `pwr_off_req` into `u_pwr_seq/state_q[0]`); 3 of 12 items violated (T13: setup -122.4 ps); open | `make flat-timing`, T14 |
+| IR drop split by level | 3% per rail at 1.25 times the workload | on T14's final layout with its SPEF: `VDD` 3.03% (top cells, worst at `u_slice1_capclk_leaf_14`), `VSS` 4.20% (slice 1.16%, top pins 3.04%, top cells 2.27%), `VDDS` 4.44% (slice 1.01%, top pins 3.43%), at a 0.2 toggle rate (T13: 4.05%, 4.21%, 4.44%); open | `make ir-split`, T14 |
 
 ## Closed and open
 
@@ -118,31 +116,28 @@ failing case.
 
 Open, with the runs that show them:
 
-- Top clock tree (T13): the tree builder's `-repair_clock_nets` cuts long
-  clock nets with wire buffers. One leaf's registers (up to 150 um apart)
-  ended behind such a buffer, where the stray-sink regrouping, which looks
-  only at region-tree nets, did not see them: port skew 99.7 ps at
-  `pwr_off_ack`, 271.5 ps clock pin slew, and the hold miss after global
-  routing at `credit_q[7]/SI`. The root net and a trunk net run 80 to
-  145 um between wire buffers, at up to 1,162 ps of slew. Next: regroup
-  behind the wire buffers, a root buffer at the port, slew-limited trunk
-  nets.
-- Top timing (T13 final): setup -64.2 ps on 16 endpoints into `u_slice3`;
-  the route ECO's buffering on wire-load estimates made it worse than
-  before the ECO (-35.7 ps); hold met.
-- Top slew (T13 final): 7 pins over 320 ps, 3 on the clock trunk.
-- Top IR (T13): `VDD` 2.67% and `VSS` 2.37% against the top's 1.8%, at a
-  clock wire buffer in the north row's east channel. By the project's
-  split, `VDDS` and `VSS` can't meet their 3% totals through the top
-  alone, since the slice's own shares (1.0% and 1.16%) exceed their 0.75%
-  budget.
-- Top routing (T13): 3 router spacings on M2 against the undrawn routing
+- Top clock balance (T14): port skew 74.6 ps at `u_pwr_seq/pwr_off_ack`
+  against 62.5 ps. Four registers hang behind the tree builder's wire
+  buffer `wire12301` below their leaf (one stage more than the other
+  leaves), and the row tree reaches that leaf by way of its root at the
+  channel's west end and 119 um of wire back east. Next: the row tree in
+  two halves, each rooted where the feed reaches it, and no wire buffers
+  on leaf nets.
+- Top IR (T14): `VDD` 2.04% against the top's 1.8% at a clock leaf buffer
+  in the west margin, where the margin's 148 registers, their BUFx24
+  leaves and a chain of 10 BUFx24 delay buffers share 12 um. By the
+  project's split, `VDDS` and `VSS` can't meet their 3% totals through
+  the top alone, since the slice's own shares (1.01% and 1.16%) exceed
+  their 0.75% budget.
+- Top routing (T14): 1 router spacing on M2 against the undrawn routing
   obstructions at the slice outlines.
-- Own checks on T13's final netlist: scan shift (9 of 9 chains), clamps,
-  four-state and targets pass; flat timing (3 of 12 items violated) and
-  IR split (every rail over 3%) are open. The planted faults of clamps
-  and four-state ran with them and failed as they must; the scan check's
-  planted fault was not rerun on T13.
+- Own checks on T14's final netlist: scan shift, clamps, four-state and
+  targets pass; flat timing (3 of 12 items violated: setup -52.4 ps into
+  `u_slice3`'s load entries, which the slice view's single setup value
+  does not show, and hold -3.2 ps from `pwr_off_req` in shift) and IR
+  split (every rail over 3%) are open. The planted faults of clamps and
+  four-state ran with them and failed as they must; those of the scan
+  check, flat timing, IR split and targets were not rerun on T14.
 - Top views: LEF and one Liberty a corner were written from T5 by `make -C
   flow top-views`. Views of a top that fails sign-off are not a release.
 
@@ -170,14 +165,15 @@ Open, with the runs that show them:
   threads.
 - The top's route ECO (`top-route-eco`) repairs with new buffers, but a
   detailed route started from a saved database routes every net again
-  (about 30 minutes at the top), and a second detailed route in one session
-  stopped with a segmentation fault (T10 record), so it runs one round, and
-  its new route moves some wires that the repair did not touch (T12: one
-  setup endpoint at -11.1 ps, 7 slew pins). Its repair sees the new
-  buffers' wires only by wire-load models (the build has no estimated
-  parasitics there): in T13, at a 30% slew margin, it buffered 310 nets
-  with weak buffers and setup went from -35.7 to -64.2 ps after the new
-  route. The slice's ECO still swaps threshold-voltage flavours only.
+  (about 20 minutes at the top), and a second detailed route in one session
+  stopped with a segmentation fault (T10 record), so it runs one round.
+  Its setup repair only sizes cells and swaps their threshold voltage: with
+  estimated wires, a repair that buffered stopped with GRT-0703 when it
+  took back a buffer it had just inserted, and a full global route after
+  the repair left pins of 43 nets unvisited for the detailed router
+  (trials on T13's routed database). Estimated wires are still shorter
+  than routed ones: in T14 it estimated setup +20.9 ps and the new route
+  gave -12.2 ps, which the Vt-swap passes closed.
 - In this OpenROAD build, `read_spef -corner` and a hold query after a cell
   swap stop with a segmentation fault, so the ECO reads one SPEF for both
   corners and plans its swaps from a single query; sign-off judges the result.
