@@ -40,13 +40,15 @@ behind its wire buffers; the route ECO repairs on placement estimates of
 the nets that it changes (T13's ran on wire-load models); and the Vt-swap
 stage runs up to four passes and also mends slew (commit 1fa7e65). Its
 final layout was signed off in full (`--record`): setup and hold met at
-every corner, slew met, LVS pass, DRC clean on the tool's 422 of 2,108 windows, and the failed
+every corner, slew met, LVS pass, DRC clean on the tool's 422 of 2,108 windows, and the open
 checks are down to three, each in `signoff/pending` with its figure and
 cause: clocks (port skew 74.6 ps at `u_pwr_seq/pwr_off_ack` against
 62.5 ps), IR (`VDD` 2.04% at a clock leaf buffer in the west margin
 against 1.8%) and routing (one M2 spacing of 13 nm against an undrawn
-routing obstruction at a slice outline). The top is therefore not signed
-off. T13 had setup -64.2 ps, 7 slew pins, clocks 99.7 ps and 271.5 ps
+routing obstruction at a slice outline). The recorded run also failed
+slack and electrical, only because their pending rows had no miss under
+them; the rows are removed and `--only slack,electrical` passes. The top
+is therefore not signed off. T13 had setup -64.2 ps, 7 slew pins, clocks 99.7 ps and 271.5 ps
 clock pin slew, `VDD` 2.67%, `VSS` 2.37% and 3 router violations; the
 run's figures are the top's row in `runs/signoff.csv`.
 
