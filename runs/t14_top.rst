@@ -60,7 +60,9 @@ is now within about 25 um of its driver (T13: 11 over 25 um, worst
 149.6 um), and the ``core_clk`` port drives only the slice feed's
 first buffer. The hold repair after the tree met its 5 ps margin (+5.0 ps)
 with 651 buffers on 869 endpoints; T13's gave up at -87.7 ps on
-``credit_q[7]/SI`` (RSZ-0064) and kept 12.
+``credit_q[7]/SI`` (RSZ-0064) and kept 12. T14 ran at 8 threads, as T13
+did, so the 628 buffers of the tree-stage probe in T13's record (4
+threads) came from its tree, not from the thread count.
 
 Global route: no overflow in 8 minutes 49 s. ``repair_design`` at 30% slew
 margin added 3,231 buffers on 1,626 nets (35 minutes); setup repair ended
