@@ -11,9 +11,19 @@
 # tree delay buffers until its latency meets the slice pin arrival plus that
 # delay. The tree's nets get no double-spacing rule, which made the global
 # router take clock nets round the macros in the slice.
+#
+# Clock cells: with no list the tree builder made every buffer BUFx24, 278
+# of them in the register trees, 13 to 15 uW each at T14's sign-off
+# against 1.1 uW a flop, and a group of them in the west margin made the
+# worst VDD node (2.04% against 1.8%). Its leaves drive ten registers, about
+# 8 fF, which BUFx6f drives at about 20 ps of slew at SS for a quarter of a
+# BUFx24's power; the tree above them picks from BUFx6f, BUFx12f and BUFx24.
 export PRE_CTS_TCL            = $(RNS_FLOW)/scripts/cts_prepare_top.tcl
+export RNS_CLOCK_LEAF         = BUFx6f_ASAP7_75t_L
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
+                                -buf_list {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+                                -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_buffer $(RNS_CLOCK_LEAF) \
                                 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(RNS_FLOW)/scripts/post_cts_top.tcl

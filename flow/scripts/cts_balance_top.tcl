@@ -49,21 +49,34 @@ proc clock_buffer {iterm name x y {master BUFx24_ASAP7_75t_L}} {
 # target, a few at a time from the delay of the first. Eleven BUFx24 at one
 # spot ahead of u_slice5's captures made the worst VDD drop of the top,
 # 13.4% (run T7), so the buffers now stand 2.16 um apart along the row,
-# alternately east and west of the sink. They stay BUFx24, the register
-# tree's cell: in run T8 they were BUFx4, and the last one ahead of each
-# slice pin drove the pin and the capture trunk, 31 fF, at 107 ps of slew
-# and 67 ps of delay at SS against 32 ps at FF, a spread between corners
-# that the register tree does not have. The first batch assumes 30 ps a
-# buffer, more than one gives, so that it stops short of the target rather
-# than past it.
-set ::rns_delay_master BUFx24_ASAP7_75t_L
+# alternately east and west of the sink. In run T8 they were BUFx4, and the
+# last one ahead of each slice pin drove the pin and the capture trunk,
+# 31 fF, at 107 ps of slew and 67 ps of delay at SS against 32 ps at FF, a
+# spread between corners that the register tree does not have; from T9 to
+# T14 they were BUFx24. A BUFx24 that drives only the next one's input
+# draws 5.6 times the power of a BUFx4 in the same place (8.64 against
+# 1.55 in the SS library's units at 800 MHz) for the same delay, 28.1 ps
+# against 28.7 ps at SS and 15.0 ps against 14.6 ps at FF: T14's 168 delay
+# buffers drew 1.9 mW of the top's 18.2 mW on VDD, and ten of them stood by
+# the worst VDD node. The chains are BUFx4 again, and none of them drives a
+# heavy load: the chain ahead of a slice pin stands ahead of its tap buffer
+# (clkfeed_*), which drives the pin and the capture trunk as on the slices
+# that need no delay. The first batch assumes 30 ps a buffer, more than
+# one gives, so that it stops short of the target rather than past it.
+set ::rns_delay_master BUFx4_ASAP7_75t_L
+# The tree builder's leaf cell (backend.mk), also the cell of the leaves
+# that this file adds
+set ::rns_sink_master $::env(RNS_CLOCK_LEAF)
 proc delay_until {iterm probe target prefix x y} {
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   set count 0
   set step 30e-12
   while {$count < 32} {
     set now [slow_arrival $probe]
-    if {$now >= $target - 8e-12} {
+    # Stop where one more buffer would overshoot by more than it is short:
+    # stopping at 8 ps short left u_slice1's captures 20.8 ps past their
+    # target with BUFx4 (a trial on T14's placement)
+    if {$now >= $target - 0.5 * $step} {
       break
     }
     set batch [expr {max(1, int(($target - $now) / $step * 0.8))}]
@@ -277,9 +290,9 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set input [$inst findITerm A]
   $input disconnect
-  switch [$inst getName] {
-    clkregion_band { set net [feed_run $spine $mid_x $band_y $x $band_y] }
-    clkregion_row  { set net [feed_run $row_spine $mid_x $row_y $x $row_y] }
+  switch -glob [$inst getName] {
+    clkregion_band* { set net [feed_run $spine $mid_x $band_y $x $band_y] }
+    clkregion_row*  { set net [feed_run $row_spine $mid_x $row_y $x $row_y] }
     default {
       set net [feed_run [feed_run $spine $mid_x $band_y $x $band_y] $x $band_y $x $y]
     }
@@ -303,7 +316,11 @@ foreach slice $slices {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {[$box yMax] + round(1.35 * $micron)}]
   set before [slow_arrival $slice/core_clk]
-  set count [delay_until $iterm $slice/core_clk $latest ${slice}_clkdelay $x $y]
+  set tap [[lindex [lmap pin [[$iterm getNet] getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0] getInst]
+  if {![string match clkfeed_* [$tap getName]]} {
+    error "cts_balance_top.tcl: $slice/core_clk is driven by [$tap getName], not by its feed's tap buffer"
+  }
+  set count [delay_until [$tap findITerm A] $slice/core_clk $latest ${slice}_clkdelay $x $y]
   incr added $count
   puts [format "cts_balance_top: %s clock pin %.1f to %.1f ps with %d buffers (latest %.1f ps)" \
           $slice [expr {$before * 1e12}] [expr {[slow_arrival $slice/core_clk] * 1e12}] $count [expr {$latest * 1e12}]]
@@ -337,6 +354,12 @@ proc slice_captures {slice} {
 
 # Leaves of 16 flops under branches of 4 leaves: with leaves of 32 straight
 # off the trunk, a capture clock pin reached 108 ps of slew at TT (run T5).
+# The leaves and branches are BUFx6f and the trunk BUFx12f (BUFx24 up to
+# T14): a BUFx24 leaf drew 13 uW at T14's sign-off, a flop 1.1 uW, and
+# BUFx6f drives a leaf's 16 flops (about 12 fF) at 22.5 ps of slew at SS
+# for a quarter of the power.
+set ::rns_leaf_master  $::rns_sink_master
+set ::rns_trunk_master BUFx12f_ASAP7_75t_L
 set leaf_size 16
 set branch_size 4
 set moved 0
@@ -354,7 +377,7 @@ foreach slice $slices {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {[$box yMax] + round(1.35 * $micron)}]
 
-  set trunk [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] ${slice}_capclk_trunk]
+  set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $::rns_trunk_master] ${slice}_capclk_trunk]
   set trunk_net [odb::dbNet_create $block ${slice}_capclk_trunk_net]
   $trunk_net setSigType CLOCK
   [$trunk findITerm A] connect $feed
@@ -373,7 +396,7 @@ foreach slice $slices {
         incr sum_y [lindex $member 2]
       }
       set index [expr {$group / $branch_size}]
-      set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] ${slice}_capclk_branch_$index]
+      set branch [odb::dbInst_create $block [[ord::get_db] findMaster $::rns_leaf_master] ${slice}_capclk_branch_$index]
       set branch_net [odb::dbNet_create $block ${slice}_capclk_branch_${index}_net]
       $branch_net setSigType CLOCK
       [$branch findITerm A] connect $trunk_net
@@ -389,7 +412,7 @@ foreach slice $slices {
       incr sum_x [lindex $member 1]
       incr sum_y [lindex $member 2]
     }
-    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] ${slice}_capclk_leaf_$group]
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::rns_leaf_master] ${slice}_capclk_leaf_$group]
     set leaf_net [odb::dbNet_create $block ${slice}_capclk_leaf_${group}_net]
     $leaf_net setSigType CLOCK
     [$leaf findITerm A] connect $branch_net
@@ -479,7 +502,7 @@ proc regroup_stray_sinks {limit_um capacity} {
   set leaves {}
   set strays {}
   foreach root [$block getInsts] {
-    if {![regexp {^clkregion_([a-z]+)$} [$root getName] -> region]} {
+    if {![regexp {^clkregion_([a-z]+[0-9]*)$} [$root getName] -> region]} {
       continue
     }
     foreach entry [tree_nets $root] {
@@ -498,11 +521,18 @@ proc regroup_stray_sinks {limit_um capacity} {
           incr buffers
         }
       }
-      if {$buffers == 0 && [llength $sinks] && [string match clkbuf_* [$driver getName]]} {
+      # A region of a few registers can have no tree below its root, whose
+      # net is then the region's one leaf
+      set leaf_driver [expr {[string match clkbuf_* [$driver getName]] || [string match clkregion_* [$driver getName]]}]
+      if {$buffers == 0 && [llength $sinks] && $leaf_driver} {
         lappend leaves [list $net $driver $region]
       }
+      # A register behind a wire buffer of the tree builder (wire*,
+      # max_length*) has one stage more than the registers of the leaves:
+      # in T14, 4 registers behind wire12301, 150 um from its leaf, made
+      # the port skew (74.6 ps at SS). They count as strays wherever they are.
       foreach iterm $sinks {
-        if {[manhattan [$iterm getInst] $driver] > $limit} {
+        if {!$leaf_driver || [manhattan [$iterm getInst] $driver] > $limit} {
           lappend strays [list $iterm $region]
         }
       }
@@ -535,8 +565,8 @@ proc regroup_stray_sinks {limit_um capacity} {
       lappend orphans $stray
     }
   }
-  # Orphans near each other share a new leaf
-  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  # Orphans near each other share a new leaf of the tree builder's leaf cell
+  set master [[ord::get_db] findMaster $::rns_sink_master]
   set created 0
   while {[llength $orphans]} {
     lassign [lindex $orphans 0] seed region
@@ -593,7 +623,7 @@ proc regroup_stray_sinks {limit_um capacity} {
     $buffer setPlacementStatus PLACED
     incr created
   }
-  puts [format "cts_balance_top: %d registers over %.0f um from their clock driver; %d moved to a nearer leaf, %d new leaf buffers for the rest" \
+  puts [format "cts_balance_top: %d registers over %.0f um from their clock driver or behind a wire buffer; %d moved to a nearer leaf, %d new leaf buffers for the rest" \
           [llength $strays] $limit_um $moved $created]
   return $created
 }
@@ -612,23 +642,26 @@ foreach slice $slices {
 set target [expr {$target / [llength $slices]}]
 
 # Mean arrival at SS of the register clock pins, captures left out, by the
-# region that cts_prepare_top.tcl gave their flops
-set ::rns_regions [dict create \
-  band_y [[[$block findInst u_slice0] getBBox] yMax] \
-  row_lo [[[$block findInst u_slice4] getBBox] yMax] \
-  row_hi [[[$block findInst u_slice0] getBBox] yMin] \
-  west_x [[[$block findInst u_slice0] getBBox] xMin]]
+# region whose tree they hang on.
+# A register's region is the tree it hangs on, from the root buffer down
+# (cts_prepare_top.tcl splits a region's groups into trees of their own)
+set ::rns_member [dict create]
+foreach root [$block getInsts] {
+  if {![regexp {^clkregion_([a-z]+[0-9]*)$} [$root getName] -> region]} {
+    continue
+  }
+  foreach entry [tree_nets $root] {
+    foreach iterm [[lindex $entry 0] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        dict set ::rns_member [[$iterm getInst] getName] $region
+      }
+    }
+  }
+}
 
 proc region_of {inst} {
-  lassign [$inst getLocation] x y
-  if {$y >= [dict get $::rns_regions band_y]} {
-    return band
-  } elseif {$y >= [dict get $::rns_regions row_lo] && $y < [dict get $::rns_regions row_hi]} {
-    return row
-  } elseif {$x < [dict get $::rns_regions west_x]} {
-    return west
-  }
-  return other
+  set name [$inst getName]
+  return [expr {[dict exists $::rns_member $name] ? [dict get $::rns_member $name] : "none"}]
 }
 
 proc region_means {} {
@@ -639,6 +672,9 @@ proc region_means {} {
       continue
     }
     set region [region_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
+    if {$region eq "none"} {
+      continue
+    }
     dict incr counts $region
     dict set sums $region [expr {[dict exists $sums $region] ? [dict get $sums $region] : 0.0}]
     dict set sums $region [expr {[dict get $sums $region] + [dict get $corners slow]}]
@@ -687,19 +723,71 @@ foreach name $roots {
   # 2.16 um apart on both sides of the root, the west margin's ten BUFx24
   # filled 8 x 1 um and made the worst VDD drop of the top, 17.3 mV at
   # clkbalance_west_8 (run T11; T10 likewise at clkbalance_west_6), and the
-  # band's sixteen 12.0 mV.
-  set spacing [expr {$region eq "west" ? 5.4 : 4.32}]
-  while {[dict get [region_means] $region] < $target - 12e-12 && $count < 24} {
+  # band's sixteen 12.0 mV. Each new buffer goes in at the chain's input,
+  # one step further from the root towards the feed, and the feed's last
+  # buffer moves on ahead of it, so that no buffer of the chain drives more
+  # than one step of wire. Until a trial on T14's placement each new buffer went in
+  # next to the root's input but one step further out, so that the last one
+  # drove the whole line back to the root: with BUFx4, 39 um at 79 ps on
+  # the channel's west group, a wire-dominated delay that scales less
+  # between corners than the rest of the tree.
+  set head [$root_inst findITerm A]
+  set feed_inst NULL
+  foreach pin [[$head getNet] getITerms] {
+    if {[$pin isOutputSignal] && [string match clkfeed_* [[$pin getInst] getName]]} {
+      set feed_inst [$pin getInst]
+    }
+  }
+  # The chain grows towards where the feed comes from, along the feed's
+  # last step: up the west margin and the channel below the band, along the
+  # band and the channel between the rows. The feed's last buffer stops at
+  # the buffer that drives it, so that the net before it (on the band's
+  # tree that of the spine, shared with every slice's feed) gets no longer;
+  # a chain that runs on past that point hangs on the feed's last buffer
+  # over the rest.
+  set axis 0
+  set direction 1
+  set from NULL
+  if {$feed_inst ne "NULL"} {
+    foreach pin [[[$feed_inst findITerm A] getNet] getITerms] {
+      if {[$pin isOutputSignal]} {
+        lassign [[$pin getInst] getLocation] px py
+        set axis [expr {abs($py - $root_y) > abs($px - $root_x) ? 1 : 0}]
+        set from [lindex [list $px $py] $axis]
+        set at [lindex [list $root_x $root_y] $axis]
+        if {$from != $at} {
+          set direction [expr {$from > $at ? 1 : -1}]
+        } else {
+          set from NULL
+        }
+      }
+    }
+  }
+  set west [expr {$axis == 1}]
+  set spacing [expr {$west ? 5.4 : 4.32}]
+  while {[dict get [region_means] $region] < $target - 0.5 * $step && $count < 32} {
     set now [dict get [region_means] $region]
     set batch [expr {max(1, int(($target - $now) / $step * 0.8))}]
     for {set index 0} {$index < $batch} {incr index} {
-      set offset [expr {round(($count + 1) * $spacing * $micron)}]
-      if {$region eq "west"} {
-        clock_buffer [$root_inst findITerm A] clkbalance_${region}_$count $root_x [expr {$root_y + $offset}]
+      set offset [expr {$direction * round(($count + 1) * $spacing * $micron)}]
+      if {$west} {
+        set buffer [clock_buffer $head clkbalance_${region}_$count $root_x [expr {$root_y + $offset}] $::rns_delay_master]
       } else {
-        clock_buffer [$root_inst findITerm A] clkbalance_${region}_$count [expr {$root_x + $offset}] $root_y
+        set buffer [clock_buffer $head clkbalance_${region}_$count [expr {$root_x + $offset}] $root_y $::rns_delay_master]
       }
+      set head [$buffer findITerm A]
       incr count
+    }
+    if {$feed_inst ne "NULL" && $from ne "NULL"} {
+      set at [expr {[lindex [list $root_x $root_y] $axis] + $direction * round(($count + 1) * $spacing * $micron)}]
+      if {$direction * ($at - $from) > 0} {
+        set at $from
+      }
+      if {$west} {
+        $feed_inst setLocation $root_x $at
+      } else {
+        $feed_inst setLocation $at $root_y
+      }
     }
     global_connect
     estimate_parasitics -placement

@@ -70,8 +70,53 @@ foreach iterm [$port_net getITerms] {
   dict lappend members $region $iterm
 }
 
-set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+# A region's registers can lie in separate groups along it: the channel
+# between the rows held 134 registers at its west end (x = 0 to 60 um), 30
+# at x = 140 to 200 um and 64 at x = 260 to 390 um (run T14). One root at
+# their centre (x = 126 um) took the clock from the channel's middle west
+# past the eastern groups and back, and a leaf of the tree builder reached
+# 150 um from its buffer: the port skew of T14 (74.6 ps at SS) was at such
+# a register. Each group along a region, split where its registers leave a
+# gap of more than 40 um, gets a root of its own, however few its
+# registers: a lone register 120 um west of the band's others, joined to
+# the band's tree in a trial, hung on a branch net 146 um away and came
+# 89 ps after the mean.
+proc split_by_gaps {sinks axis gap_um} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set index [expr {$axis eq "x" ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $sinks {
+    list $iterm [lindex [[$iterm getInst] getLocation] $index]
+  }]]
+  set groups {}
+  set group {}
+  set last {}
+  foreach entry $sorted {
+    lassign $entry iterm at
+    if {$last ne "" && $at - $last > $gap_um * $micron} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group [lindex $entry 0]
+    set last $at
+  }
+  lappend groups $group
+  return $groups
+}
+
+set regions [dict create]
 dict for {region sinks} $members {
+  set groups [split_by_gaps $sinks [expr {$region eq "west" ? "y" : "x"}] 40.0]
+  if {[llength $groups] == 1} {
+    dict set regions $region $sinks
+    continue
+  }
+  for {set k 0} {$k < [llength $groups]} {incr k} {
+    dict set regions $region$k [lindex $groups $k]
+  }
+}
+
+set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+dict for {region sinks} $regions {
   set sum_x 0
   set sum_y 0
   foreach iterm $sinks {
