@@ -308,3 +308,14 @@ banks.
      - clean (422 windows); 1 router violation at a routing obstruction
      - 5,325
      - ``t14_top.rst``
+   * - T15
+     - rns_top
+     - 67e7490 (region groups with roots of their own, strays behind wire buffers regrouped, BUFx6f leaves and BUFx4 delay chains grown from their input); run from the tree stage on T14's placement, S12 slice views
+     - GDS, route ECO and Vt swaps; full sign-off of the final layout (recorded)
+     - +12.5 (sign-off)
+     - 0 (sign-off)
+     - +3.2 (sign-off)
+     - 0 (8 minutes)
+     - clean (422 windows); 2 router violations at a routing obstruction
+     - 5,022
+     - ``t15_top.rst``

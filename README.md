@@ -31,26 +31,26 @@ Its last timing misses after routing are closed by a threshold-voltage ECO
 on the routed layout, a flow stage of its own.
 
 The top `rns_top` is routed to GDS with the slice GDS merged. The
-reference layout is now run T14 (record [runs/t14_top.rst](runs/t14_top.rst),
-excerpt [runs/rns_top_signoff_t14.txt](runs/rns_top_signoff_t14.txt)), T13's
-top rebuilt from the tree stage with `make -C flow top-eco`: the tree
-stage no longer keeps the tree builder's dead branches (75 buffers and 19
-dummy loads with no flop behind them in T13) and regroups stray registers
-behind its wire buffers; the route ECO repairs on placement estimates of
-the nets that it changes (T13's ran on wire-load models); and the Vt-swap
-stage runs up to four passes and also mends slew (commit 1fa7e65). Its
-final layout was signed off in full (`--record`): setup and hold met at
-every corner, slew met, LVS pass, DRC clean on the tool's 422 of 2,108 windows, and the open
-checks are down to three, each in `signoff/pending` with its figure and
-cause: clocks (port skew 74.6 ps at `u_pwr_seq/pwr_off_ack` against
-62.5 ps), IR (`VDD` 2.04% at a clock leaf buffer in the west margin
-against 1.8%) and routing (one M2 spacing of 13 nm against an undrawn
-routing obstruction at a slice outline). The recorded run also failed
-slack and electrical, only because their pending rows had no miss under
-them; the rows are removed and `--only slack,electrical` passes. The top
-is therefore not signed off. T13 had setup -64.2 ps, 7 slew pins, clocks 99.7 ps and 271.5 ps
-clock pin slew, `VDD` 2.67%, `VSS` 2.37% and 3 router violations; the
-run's figures are the top's row in `runs/signoff.csv`.
+reference layout is now run T15 (record [runs/t15_top.rst](runs/t15_top.rst),
+excerpt [runs/rns_top_signoff_t15.txt](runs/rns_top_signoff_t15.txt)), T14's
+top rebuilt from the tree stage with `make -C flow top-eco` at commit
+67e7490: each group of top registers along the band, the channel between
+the slice rows and the west margin gets a tree root of its own, registers
+behind the tree builder's wire buffers are regrouped, the tree's leaves
+are BUFx6f and the delay chains BUFx4 (all BUFx24 before), and each
+region's chain grows from its input towards the feed. Its final layout was
+signed off in full (`--record`): setup (+12.5 ps) and hold (+3.2 ps) met
+at every corner in every mode, port skew met (T14: 74.6 ps against
+62.5 ps), `VDD` drop 1.66% against the top's 1.8% (T14: 2.04%), LVS pass,
+DRC clean on the tool's 422 of 2,108 windows, power 154.2 mW, 25 checks
+passed. Two checks stay open, each in `signoff/pending` with its figure
+and cause: electrical (11 pins over the 320 ps slew limit, worst 692.8 ps,
+on long nets from the channel to the band, new in T15) and routing (2 M2
+spacings against an undrawn routing obstruction at u_slice1's outline).
+The recorded run also failed clocks and ir, only because their pending
+rows had no miss under them; the rows are removed (the `--only` run after
+that is in the record). The top is therefore not signed off. The run's
+figures are the top's row in `runs/signoff.csv`.
 
 The RTL is frozen at commit f6fed17 and has changed twice since, at 8d3b7bc
 (reply merge by column, for finding L1) and at c5ece0e (the sequencer's
@@ -87,23 +87,23 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 | Slice clock latency at SS | | 361 to 456 ps, mean 404 ps | `make targets-report`, S11 |
 | Slice cells | nearest 24,000 after synthesis | 25,114 synthesized; 32,299 routed (8,820 buffers, 7,426 registers) | S11 |
 | Top's own cells after synthesis | 16,000 planned | 18,063 | T1 |
-| Top global route | no overflow | 0 in 8 minutes 49 s (T13: 0 in 12) | T14 |
-| Top hold after the tree | 0 | +5.0 ps with 651 buffers on 869 endpoints (flow, placement parasitics; T13 gave up at -87.7 ps with 12) | T14 |
-| Top setup, hold at sign-off | 0 | met at every corner in every mode (hold +10.2 ps, setup +9.2 ps); before the route ECO setup -43.0 ps on 9 endpoints, after one Vt pass -6.2 ps on 1; T13 -64.2 ps | sign-off, T14 final |
-| Top slew, capacitance at sign-off | Liberty and SDC limits | met (before the route ECO 41 pins over 320 ps at SS, after one Vt pass 2 at 321.0 and 322.3 ps; T13 7, worst 1,162 ps on a dead clock branch) | sign-off, T14 final |
-| Top IR drop at sign-off, own share | 1.8% per rail | `VDD` 2.04% (14.3 mV) at the west margin's clock leaf buffer `clkbuf_4_8__f_clkregion_west_net`, `VSS` and `VDDS` met (T13 `VDD` 2.67%, `VSS` 2.37% at dead clock branches); open | sign-off, T14 final |
-| Top LVS, routing | clean | LVS pass; 1 router violation, an M2 spacing of 13 nm to an undrawn routing obstruction at a slice outline (T13: 3); open | sign-off, T14 final |
-| Top DRC | clean | clean on 422 of 2,108 windows (the tool's sample), 24 checks passed in the same run; T13 clean | sign-off, T14 final |
-| Top power at the workload | | 158.6 mW (T13: 159.9) | sign-off, T14 final |
-| Top SLVT share | at most 25% | 12.79% of cells, 11.32% of area | `make targets-report`, T14 |
-| Top clock balanced to slice latency (R7) | within 62 ps of the mean | port skew 74.6 ps at SS (4 of 690 port registers), 78.6 ps at FF (23), at `u_pwr_seq/pwr_off_ack`, one wire buffer of the tree builder below its leaf; clock pin slew met (T13: 99.7 ps and 271.5 ps); top registers 715.5 to 826.7 ps at SS (T13: 731.1 to 941.1); open | sign-off and `make targets-report`, T14 |
+| Top global route | no overflow | 0 in 8 minutes (T14: 0 in 9) | T15 |
+| Top hold after the tree | 0 | +5.0 ps with 1,082 buffers on 392 endpoints (flow, placement parasitics; T14 651 on 869) | T15 |
+| Top setup, hold at sign-off | 0 | met at every corner in every mode (setup +12.5 ps, hold +3.2 ps); before the route ECO setup -42.7 ps, hold -13.8 ps (flow); T14 +9.2 and +10.2 ps | sign-off, T15 final |
+| Top slew, capacitance at sign-off | Liberty and SDC limits | 11 pins over 320 ps at every corner, worst 692.8 ps at SS on `u_reply_merge/g_column[2].u_link/_230_/B`, a BUFx3-driven net from the channel to the band (before the route ECO 30; T14 met); capacitance met; open | sign-off, T15 final |
+| Top IR drop at sign-off, own share | 1.8% per rail | `VDD` 1.66% (11.6 mV at `clkbuf_3_4_0_clkregion_west_net`), `VDDS` 1.31%, `VSS` 1.37% (T14 `VDD` 2.04%) | sign-off, T15 final |
+| Top LVS, routing | clean | LVS pass; 2 router violations, M2 spacings to the undrawn routing obstruction at u_slice1's west outline (T14: 1); open | sign-off, T15 final |
+| Top DRC | clean | clean on 422 of 2,108 windows (the tool's sample), 25 checks passed in the same run; T14 clean | sign-off, T15 final |
+| Top power at the workload | | 154.2 mW (T14: 158.6) | sign-off, T15 final |
+| Top SLVT share | at most 25% | 13.47% of cells, 11.95% of area | `make targets-report`, T15 |
+| Top clock balanced to slice latency (R7) | within 62 ps of the mean | port skew met at SS, TT and FF (T14: 74.6 ps at SS, 78.6 ps at FF); clock pin slew met; top registers 715.4 to 782.6 ps at SS, 414.6 to 462.8 ps at FF (T14: 715.5 to 826.7 ps at SS) | sign-off and `make targets-report`, T15 |
 | Scan shift, slice | every chain | 8 of 8 chains, 7,422 flops | `make checks`, S11 |
-| Scan shift, nine top chains | every chain | 9 of 9, 63,876 flops, 8,300 cycles on T14's final netlist with the routed S12 slice netlist (1,779 s); the planted `iso_n`-only clamp fails chain 2 (T8) | `make check-scan-top`, T14 |
-| Slice outputs clamped | every one | 2,288 of 2,288 on the final T14 netlist; the bypassed clamp fails | `make check-clamps`, T14 |
+| Scan shift, nine top chains | every chain | 9 of 9, 63,876 flops, 8,300 cycles on T15's final netlist with the routed S12 slice netlist (1,907 s); the planted `iso_n`-only clamp failed chain 2 in T8 (its rerun on T15 had not finished at this commit) | `make check-scan-top`, T15 |
+| Slice outputs clamped | every one | 2,288 of 2,288 on the final T15 netlist; the bypassed clamp fails (2,287 of 2,288) | `make check-clamps`, T15 |
 | Four-state, slice reset | control outputs known | pass on the routed slice | `make checks`, S11 |
-| Four-state, top power cycle | top outputs known, served after | pass on the final T14 netlist with the routed S12 slice netlist (7 reply beats correct); the open clamp fails | `make check-four-state`, T14 |
-| Flat timing across both levels | met | on T14's final netlist: setup -52.4 ps (func and func_off, slow, `u_load_route/head_q[51]` into `u_slice3/u_load_in/entry[189]`, 115 endpoints) and hold -3.2 ps (shift, fast, `pwr_off_req` into `u_pwr_seq/state_q[0]`); 3 of 12 items violated (T13: setup -122.4 ps); open | `make flat-timing`, T14 |
-| IR drop split by level | 3% per rail at 1.25 times the workload | on T14's final layout with its SPEF: `VDD` 3.03% (top cells, worst at `u_slice1_capclk_leaf_14`), `VSS` 4.20% (slice 1.16%, top pins 3.04%, top cells 2.27%), `VDDS` 4.44% (slice 1.01%, top pins 3.43%), at a 0.2 toggle rate (T13: 4.05%, 4.21%, 4.44%); open | `make ir-split`, T14 |
+| Four-state, top power cycle | top outputs known, served after | pass on the final T15 netlist with the routed S12 slice netlist (7 reply beats correct); the open clamp fails | `make check-four-state`, T15 |
+| Flat timing across both levels | met | on T15's final netlist: setup -44.9 ps (func and func_off, slow, `u_load_route/head_q[47]` into `u_slice3/u_load_in/entry[185]`, 112 endpoints); hold met; 2 of 12 items violated (T14: 3, setup -52.4 ps, hold -3.2 ps); open | `make flat-timing`, T15 |
+| IR drop split by level | 3% per rail at 1.25 times the workload | on T15's final layout with its SPEF: `VDD` 2.55% (top cells), met; `VSS` 4.20% (slice 1.16%, top pins 3.04%, top cells 2.08%), `VDDS` 4.44% (slice 1.01%, top pins 3.43%), at a 0.2 toggle rate (T14: 3.03%, 4.20%, 4.44%); open | `make ir-split`, T15 |
 
 ## Closed and open
 
@@ -118,29 +118,30 @@ failing case.
 
 Open, with the runs that show them:
 
-- Top clock balance (T14): port skew 74.6 ps at `u_pwr_seq/pwr_off_ack`
-  against 62.5 ps. Four registers hang behind the tree builder's wire
-  buffer `wire12301` below their leaf (one stage more than the other
-  leaves), and the row tree reaches that leaf by way of its root at the
-  channel's west end and 119 um of wire back east. Next: the row tree in
-  two halves, each rooted where the feed reaches it, and no wire buffers
-  on leaf nets.
-- Top IR (T14): `VDD` 2.04% against the top's 1.8% at a clock leaf buffer
-  in the west margin, where the margin's 148 registers, their BUFx24
-  leaves and a chain of 10 BUFx24 delay buffers share 12 um. By the
-  project's split, `VDDS` and `VSS` can't meet their 3% totals through
-  the top alone, since the slice's own shares (1.01% and 1.16%) exceed
-  their 0.75% budget.
-- Top routing (T14): 1 router spacing on M2 against the undrawn routing
-  obstructions at the slice outlines.
-- Own checks on T14's final netlist: scan shift, clamps, four-state and
-  targets pass; flat timing (3 of 12 items violated: setup -52.4 ps into
-  `u_slice3`'s load entries, which the slice view's single setup value
-  does not show, and hold -3.2 ps from `pwr_off_req` in shift) and IR
-  split (every rail over 3%) are open. The planted faults of clamps and
-  four-state ran with them and failed as they must; those of the scan
-  check, flat timing, IR split and targets were not rerun on T14.
-- Top views: LEF and one Liberty a corner were written from T5 by `make -C
+- Top slew (T15): 11 pins over the 320 ps limit, worst 692.8 ps, at the
+  loads of long nets from the channel between the slice rows to the band
+  (reply merge links, two slice `load_data` pins). The route ECO saw 30
+  on the routed parasitics and 1 after its repair, which it judged on
+  placement estimates of the nets that it changed; after its new route 11
+  were over, and the Vt swaps had no faster flavour for their drivers.
+  Seven of the 11 drivers are already BUFx16f, and the nets cross the north
+  slice row, where no repeater can stand (48.0 fF of wire on the worst).
+  Next: repeaters in the vertical channels or the drivers placed by their
+  loads, judged on the extracted parasitics of the new route.
+- Top routing (T15): 2 router spacings on M2 against the undrawn routing
+  obstruction at u_slice1's west outline (T14: 1).
+- By the project's IR split, `VDDS` and `VSS` can't meet their 3% totals
+  through the top alone, since the slice's own shares (1.01% and 1.16%)
+  exceed their 0.75% budget; `VDD` now meets it (2.55%).
+- Own checks on T15's final netlist: scan shift, clamps, four-state and
+  targets pass; flat timing (2 of 12 items violated: setup -44.9 ps into
+  `u_slice3`'s load entries from the west margin's registers, which the
+  slice view's single setup value does not show) and IR split (`VSS`,
+  `VDDS` over 3%) are open. The planted faults of clamps and four-state
+  ran with them and failed as they must; the scan check's was still
+  running at this commit; those of flat timing, IR split and targets were
+  not rerun on T15.
+- Top views: LEF and one Liberty a corner were written from T15 by `make -C
   flow top-views`. Views of a top that fails sign-off are not a release.
 
 ## Known weaknesses
