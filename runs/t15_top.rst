@@ -202,7 +202,7 @@ What stays open
 - Own: flat timing (setup -44.9 ps into u_slice3's load entries) and the
   IR split's ``VSS`` and ``VDDS`` (the slice's own shares exceed their
   budget).
-- The planted faults of the clamp and four-state checks ran on T15 and
-  failed as they must; the scan check's (``iso_n``-only clamp) was still
-  running when this record was written; those of flat timing, IR split and
-  targets were not rerun on T15.
+- The planted faults of the scan (``iso_n``-only clamp: ``SCAN FAIL 1 of
+  9 chains (2), 2037 s``), clamp and four-state checks ran on T15 and
+  failed as they must; those of flat timing, IR split and targets were not
+  rerun on T15.

@@ -98,7 +98,7 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 | Top SLVT share | at most 25% | 13.47% of cells, 11.95% of area | `make targets-report`, T15 |
 | Top clock balanced to slice latency (R7) | within 62 ps of the mean | port skew met at SS, TT and FF (T14: 74.6 ps at SS, 78.6 ps at FF); clock pin slew met; top registers 715.4 to 782.6 ps at SS, 414.6 to 462.8 ps at FF (T14: 715.5 to 826.7 ps at SS) | sign-off and `make targets-report`, T15 |
 | Scan shift, slice | every chain | 8 of 8 chains, 7,422 flops | `make checks`, S11 |
-| Scan shift, nine top chains | every chain | 9 of 9, 63,876 flops, 8,300 cycles on T15's final netlist with the routed S12 slice netlist (1,907 s); the planted `iso_n`-only clamp failed chain 2 in T8 (its rerun on T15 had not finished at this commit) | `make check-scan-top`, T15 |
+| Scan shift, nine top chains | every chain | 9 of 9, 63,876 flops, 8,300 cycles on T15's final netlist with the routed S12 slice netlist (1,907 s); the planted `iso_n`-only clamp fails chain 2 (T15, 2,037 s) | `make check-scan-top`, T15 |
 | Slice outputs clamped | every one | 2,288 of 2,288 on the final T15 netlist; the bypassed clamp fails (2,287 of 2,288) | `make check-clamps`, T15 |
 | Four-state, slice reset | control outputs known | pass on the routed slice | `make checks`, S11 |
 | Four-state, top power cycle | top outputs known, served after | pass on the final T15 netlist with the routed S12 slice netlist (7 reply beats correct); the open clamp fails | `make check-four-state`, T15 |
@@ -137,10 +137,9 @@ Open, with the runs that show them:
   targets pass; flat timing (2 of 12 items violated: setup -44.9 ps into
   `u_slice3`'s load entries from the west margin's registers, which the
   slice view's single setup value does not show) and IR split (`VSS`,
-  `VDDS` over 3%) are open. The planted faults of clamps and four-state
-  ran with them and failed as they must; the scan check's was still
-  running at this commit; those of flat timing, IR split and targets were
-  not rerun on T15.
+  `VDDS` over 3%) are open. The planted faults of scan shift, clamps and
+  four-state ran with them and failed as they must; those of flat timing,
+  IR split and targets were not rerun on T15.
 - Top views: LEF and one Liberty a corner were written from T15 by `make -C
   flow top-views`. Views of a top that fails sign-off are not a release.
 
