@@ -24,3 +24,7 @@ name           = ["core_clk"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max    = 19600         # 140 x 140 um, the outline at the specification's 56% utilization, fixed at RTL freeze

@@ -53,3 +53,7 @@ min    = 0.98
 [[goal]]
 figure = "bench_max_uncontended_latency_cycles"
 max    = 12
+
+[[goal]]
+figure = "die_area_um2"
+max    = 210800        # 620 x 340 um: two rows of four slices, 12 um channels, the north band and margins
