@@ -54,17 +54,14 @@ include scripts/signoff_scripts.mk
 
 # ---------------------------------------------------------------- sign-off
 # Both levels from their sources to GDS, each signed off in full, then the
-# project's own scripts on the final netlists. Outside CI. A level that fails
-# sign-off does not stop the rest, and the target fails at the end.
+# project's own scripts on the final netlists, outside CI. The top's flow
+# runs beside the slice's sign-off, and the own scripts beside the top's.
+# It fails unless both levels give SIGNOFF PASS and every script passes;
+# build/signoff_run/summary.txt holds the verdicts and the wall time of
+# every step.
 .PHONY: signoff
 signoff:
-	$(MAKE) -C flow slice-eco slice-views
-	-$(SIGNOFF) run signoff/rns_slice.toml -j $(JOBS) > $(BUILD)/signoff_slice.log 2>&1; tail -3 $(BUILD)/signoff_slice.log
-	$(MAKE) -C flow top-eco top-views
-	-$(SIGNOFF) run signoff/rns_top.toml -j $(JOBS) > $(BUILD)/signoff_top.log 2>&1; tail -3 $(BUILD)/signoff_top.log
-	-$(MAKE) checks flat-timing flat-timing-fault ir-split ir-split-fault targets-report targets-fault
-	grep -q "^SIGNOFF \(PASS\|OPEN\)" $(BUILD)/signoff_slice.log
-	grep -q "^SIGNOFF \(PASS\|OPEN\)" $(BUILD)/signoff_top.log
+	scripts/signoff_run.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -25,8 +25,12 @@ STAGES = [
     ("3", ["flow/scripts/scan_stitch.tcl", "flow/scripts/place*.tcl", "flow/scripts/global_place*.tcl"]),
     ("4", ["flow/{level}/backend.mk", "flow/scripts/post_cts*.tcl", "flow/scripts/cts*.tcl"]),
     ("5", ["flow/scripts/route*.tcl", "flow/scripts/global_route*.tcl", "flow/scripts/detail_route*.tcl"]),
-    ("6", ["flow/scripts/final*.tcl", "flow/scripts/finish*.tcl"]),
+    ("6", ["{finals}", "flow/scripts/finish*.tcl", "flow/{level}/final.mk"]),
 ]
+
+# The slice's last stage runs only the Vt swaps; the top's runs the route
+# ECO, its route fix and the final report of its own as well
+FINAL_SCRIPTS = {"rns_slice": "flow/scripts/final_eco.tcl", "rns_top": "flow/scripts/final*.tcl"}
 OUTPUT_FOLDERS = ["results", "logs", "reports", "objects"]
 
 # Results without a stage number that synthesis writes first
@@ -40,7 +44,8 @@ def digests(level):
     for stage, patterns in STAGES:
         for pattern in patterns:
             views = "build/rns_slice/views/*.l*" if level == "rns_top" else "rtl/*.sv"
-            for path in sorted(ROOT.glob(pattern.format(level=level, views=views))):
+            for path in sorted(ROOT.glob(pattern.format(level=level, views=views,
+                                                        finals=FINAL_SCRIPTS[level]))):
                 running.update(str(path.relative_to(ROOT)).encode())
                 running.update(path.read_bytes())
         found.append((stage, running.copy().hexdigest()))

@@ -74,3 +74,6 @@ export ADDITIONAL_GDS  = $(SLICE_GDS)
 else
 export GDS_ALLOW_EMPTY = rns_slice
 endif
+
+# Route ECO and Vt swaps, in a file of their own (final.mk)
+include $(RNS_FLOW)/rns_top/final.mk

@@ -13,9 +13,12 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 # The first pass routes again the nets that the route ECO's detailed route
 # left in violation (final_route_fix.tcl), before any swap; the wires of
 # the other nets stay, and so does the SPEF read below for them.
+# The route fix and the margin on the slices' checks below belong to the
+# top, which sets RNS_ROUTE_FIX and RNS_SLICE_SETUP_MARGIN in its
+# backend.mk; the slice runs one pass of swaps without either.
 set pass [expr {[info exists ::env(RNS_ECO_PASS)] ? $::env(RNS_ECO_PASS) : 1}]
 set rerouted 0
-if {$pass == 1} {
+if {$pass == 1 && [info exists ::env(RNS_ROUTE_FIX)] && $::env(RNS_ROUTE_FIX)} {
   source $::env(RNS_FLOW)/scripts/final_route_fix.tcl
   set rerouted [rns_reroute_violations $::env(REPORTS_DIR)/6_0_route_eco_drc.rpt \
                   $::env(REPORTS_DIR)/6_0_route_fix_drc.rpt]
@@ -29,7 +32,8 @@ set ::env(SIGNOFF_MODE) func
 source $::env(RNS_SDC)
 set_propagated_clock [all_clocks]
 
-# Paths into the slices are planned against 70 ps more than the SDC's
+# At the top, paths into the slices are planned against
+# RNS_SLICE_SETUP_MARGIN (backend.mk; 70 ps since run T19) more than the SDC's
 # 30 ps of setup uncertainty, as in the route ECO (final_route_eco.tcl),
 # whose margin the new route took back: run T18's view-based setup was
 # +17.5 ps into u_slice2 (the route ECO had estimated over +80 ps on every
@@ -39,12 +43,15 @@ set_propagated_clock [all_clocks]
 # took flat setup to -3.1 ps at one endpoint, so the slices' views lack
 # up to 63 ps there. A clock pin's uncertainty replaces the clock's, and
 # sets only the checks that the slices capture; hold is left as it is.
-set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == rns_slice" *] \
-                        -filter "name == core_clk"]
-if {[llength $slice_clock_pins] != 8} {
-  error "final_eco.tcl: [llength $slice_clock_pins] slice clock pins, 8 expected"
+if {[info exists ::env(RNS_SLICE_SETUP_MARGIN)] && $::env(RNS_SLICE_SETUP_MARGIN) ne ""} {
+  set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == rns_slice" *] \
+                          -filter "name == core_clk"]
+  if {[llength $slice_clock_pins] != 8} {
+    error "final_eco.tcl: [llength $slice_clock_pins] slice clock pins, 8 expected"
+  }
+  set_clock_uncertainty -setup [expr {30 + $::env(RNS_SLICE_SETUP_MARGIN)}] $slice_clock_pins
+  puts "final_eco: checks that the slices capture planned with $::env(RNS_SLICE_SETUP_MARGIN) ps more setup uncertainty"
 }
-set_clock_uncertainty -setup [expr {30 + 70}] $slice_clock_pins
 
 # ---------------------------------------------------------------- flavours
 set setup_margin 8.0

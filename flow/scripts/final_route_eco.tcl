@@ -109,7 +109,8 @@ puts "final_route_eco: repair_design done at [elapsed] s"
 source $::env(RNS_FLOW)/scripts/final_slice_inputs.tcl
 rns_slice_input_drivers 120
 
-# Paths into the slices are repaired against 60 ps more than the SDC's
+# Paths into the slices are repaired against RNS_ROUTE_ECO_SLICE_MARGIN
+# (backend.mk; 60 ps since run T17) more than the SDC's
 # 30 ps of setup uncertainty, here only. The slice's timing views carry
 # neither the 5% on-chip variation of its own clock tree and input paths
 # nor the input slew's effect on its input hold buffers, so flat timing
@@ -127,7 +128,11 @@ set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == rns_s
 if {[llength $slice_clock_pins] != 8} {
   error "final_route_eco: [llength $slice_clock_pins] slice clock pins, 8 expected"
 }
-set_clock_uncertainty -setup [expr {30 + 60}] $slice_clock_pins
+if {![info exists ::env(RNS_ROUTE_ECO_SLICE_MARGIN)] || ![string is double -strict $::env(RNS_ROUTE_ECO_SLICE_MARGIN)]} {
+  error "final_route_eco: RNS_ROUTE_ECO_SLICE_MARGIN (ps, backend.mk) is not set"
+}
+set_clock_uncertainty -setup [expr {30 + $::env(RNS_ROUTE_ECO_SLICE_MARGIN)}] $slice_clock_pins
+puts "final_route_eco: checks that the slices capture repaired with $::env(RNS_ROUTE_ECO_SLICE_MARGIN) ps more setup uncertainty"
 # Gate cloning and pin swaps would reconnect the don't-touch nets from the
 # slice pins to their clamps (see backend.mk)
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
