@@ -52,6 +52,12 @@ include scripts/checks.mk
 # that sign-off does not measure, each with its failing case
 include scripts/signoff_scripts.mk
 
+# Hand-off views of both levels, and the UPF check with its failing case
+include scripts/handoff.mk
+
+# Cell counts of both levels by kind, after synthesis and after routing
+include scripts/cell_kinds.mk
+
 # ---------------------------------------------------------------- sign-off
 # Both levels from their sources to GDS, each signed off in full, then the
 # project's own scripts on the final netlists, outside CI. The top's flow
