@@ -42,14 +42,24 @@ verdict() {
   echo "${line:-no verdict}"
 }
 
-# Own scripts, SCRIPT_JOBS at a time
-SCRIPTS=(check-scan check-scan-top check-scan-top-fault check-clamps check-four-state
-         check-four-state-slice flat-timing flat-timing-fault ir-split ir-split-fault
-         targets-report targets-fault)
+# Own scripts, SCRIPT_JOBS chains at a time; a chain's scripts run in
+# order, because the later ones read the results of the first
+CHAINS=(check-scan-top check-scan-top-fault check-scan,check-clamps,check-four-state,check-four-state-slice
+        flat-timing,view-timing,view-timing-fault,flat-timing-fault ir-split,ir-split-fault
+        targets-report,targets-fault,cell-kinds,check-upf,check-upf-fault)
+SCRIPTS=($(echo "${CHAINS[@]}" | tr ',' ' '))
+
+chain() {
+  local target
+  for target in ${1//,/ }; do
+    step "script_$target" make --no-print-directory "$target"
+  done
+}
+
 run_scripts() {
-  local running=0 target
-  for target in "$@"; do
-    step "script_$target" make --no-print-directory "$target" &
+  local running=0 links
+  for links in "$@"; do
+    chain "$links" &
     running=$((running + 1))
     if ((running >= SCRIPT_JOBS)); then
       wait -n
@@ -73,7 +83,7 @@ wait $top_flow || { echo "make signoff: the top flow failed"; exit 1; }
 # ---------------------------------------------------------------- top sign-off beside own scripts
 step signoff_rns_top $SIGNOFF run signoff/rns_top.toml -j "$TOP_JOBS" --out build/signoff/rns_top &
 top_signoff=$!
-run_scripts "${SCRIPTS[@]}"
+run_scripts "${CHAINS[@]}"
 wait $top_signoff
 
 # ---------------------------------------------------------------- summary

@@ -10,7 +10,7 @@ SLICE_FINAL   ?= $(BUILD)/rns_slice/results/asap7/rns_slice/base
 TOP_FINAL     ?= $(BUILD)/rns_top/results/asap7/rns_top/base
 SLICE_VIEWS   ?= $(BUILD)/rns_slice/views
 
-.PHONY: flat-timing flat-timing-fault ir-split ir-split-fault targets-report targets-fault
+.PHONY: flat-timing flat-timing-fault view-timing view-timing-fault ir-split ir-split-fault targets-report targets-fault
 
 # A planted fault must fail for its own reason, so the log is searched for
 # the expected failure line. Arguments: command, log, pattern.
@@ -47,6 +47,30 @@ flat-timing-fault:
 	  RNS_OUT=$(FLAT_DIR)/wrong_spef),$(FLAT_DIR)/wrong_spef/result.txt,SPEF does not annotate u_slice3$$)
 	$(call scripts_must_fail,$(call flat_timing,RNS_TOP_SPEF=$(FLAT_DIR)/absent_spef/rns_top.spef \
 	  RNS_SLICE_SPEF=$(FLAT_SLICE_SPEF) RNS_OUT=$(FLAT_DIR)/absent_spef),$(FLAT_DIR)/absent_spef/result.txt,missing input: .*absent_spef/rns_top.spef)
+
+# ---------------------------------------------------------------- slice views
+# The top on the slice's Liberty views against flat timing, worst path into
+# and out of every copy in every mode and corner. Runs after flat-timing,
+# whose results it reads.
+VIEW_DIR       ?= $(SCRIPTS_OUT)/views
+VIEW_TOLERANCE ?= 5.0
+
+view_timing = $(call flat_timing,RNS_TOP_SPEF=$(FLAT_TOP_SPEF) RNS_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+  RNS_SLICE_VIEWS=$(1) RNS_OUT=$(2))
+
+view-timing:
+	mkdir -p $(VIEW_DIR)
+	$(call view_timing,$(SLICE_VIEWS),$(VIEW_DIR)) > $(VIEW_DIR)/timing.txt 2>&1 || { cat $(VIEW_DIR)/timing.txt; exit 1; }
+	tclsh scripts/view_compare.tcl $(FLAT_DIR) $(VIEW_DIR) $(VIEW_TOLERANCE) > $(VIEW_DIR)/summary.txt 2>&1; \
+	  status=$$?; cat $(VIEW_DIR)/summary.txt; exit $$status
+
+# Views whose setup values are 50 ps low
+view-timing-fault:
+	mkdir -p $(VIEW_DIR)/optimistic
+	tclsh tests/cases/optimistic_view.tcl $(SLICE_VIEWS) $(VIEW_DIR)/optimistic/views
+	$(call view_timing,$(VIEW_DIR)/optimistic/views,$(VIEW_DIR)/optimistic) > $(VIEW_DIR)/optimistic/timing.txt 2>&1 \
+	  || { cat $(VIEW_DIR)/optimistic/timing.txt; exit 1; }
+	$(call scripts_must_fail,tclsh scripts/view_compare.tcl $(FLAT_DIR) $(VIEW_DIR)/optimistic $(VIEW_TOLERANCE),$(VIEW_DIR)/optimistic/result.txt,VIEW COMPARE VIOLATED: .* optimistic)
 
 # ---------------------------------------------------------------- IR split
 # Power comes from a global toggle rate until the workload's own activity is

@@ -10,9 +10,11 @@
 export RNS_ROUTE_FIX = 1
 
 # Extra setup uncertainty, in ps, on the checks that the slices capture:
-# in the route ECO's repair (final_route_eco.tcl, since run T17) and in the
-# Vt-swap planning (final_eco.tcl, since run T19). They stand in for what
-# the slice's timing views leave out; see those scripts for the runs that
-# measured the gap.
-export RNS_ROUTE_ECO_SLICE_MARGIN = 60
-export RNS_SLICE_SETUP_MARGIN     = 70
+# in the route ECO's repair (final_route_eco.tcl) and in the Vt-swap
+# planning (final_eco.tcl). With the slice views that carry the slice's OCV
+# and the input slew, top timing on the views was within 2.0 ps of flat
+# timing on the worst path into every copy in every mode and corner (T19's
+# layout, S12's views written again), so 5 ps remain of the 60 and 70 ps
+# that stood in for the older views.
+export RNS_ROUTE_ECO_SLICE_MARGIN = 5
+export RNS_SLICE_SETUP_MARGIN     = 5
