@@ -20,7 +20,7 @@ leave a slice on grants (Remote Node Server Specification, section 6). The
 formats of requests, records and reply beats are given in section 2 of that
 document.
 
-Every top input is driven by ``BUFx2_ASAP7_75t_R`` and every top output drives
+Every top input is driven by ``BUFx4_ASAP7_75t_R`` and every top output drives
 5 fF, a gate input and about 25 um of wire at 0.17 fF/um. Every slice input is
 driven by ``BUFx4_ASAP7_75t_R`` and every slice output drives 3 fF, the clamp
 beside the pins. A budget in the tables below is the external delay. An input

@@ -462,7 +462,7 @@ Pins                           Edge     Placement
 ``rst_n``, ``pwr_``            south    east of centre
 =============================  =======  =====================================
 
-North and south pins are on M5 and M7, and west pins on M4 and M6.
+North and south pins are on M5, and west pins on M4.
 
 8 Clocking
 ==========
