@@ -43,6 +43,13 @@ if {$corner eq "tt"} {
   write_abstract_lef -bloat_occupied_layers $::env(RNS_VIEWS)/rns_slice.lef
 }
 
+# A placed slice has no tree and estimated wires, and its view serves only
+# the top's early checks, so it keeps the model's constraints
+if {!$routed} {
+  file rename -force $view.model $view
+  exit 0
+}
+
 # ============================================================================
 # Input constraints with the slice's OCV and the input slew
 # ============================================================================
