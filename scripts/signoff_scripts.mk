@@ -73,35 +73,53 @@ view-timing-fault:
 	$(call scripts_must_fail,tclsh scripts/view_compare.tcl $(FLAT_DIR) $(VIEW_DIR)/optimistic $(VIEW_TOLERANCE),$(VIEW_DIR)/optimistic/result.txt,VIEW COMPARE VIOLATED: .* optimistic)
 
 # ---------------------------------------------------------------- IR split
-# Power comes from a global toggle rate until the workload's own activity is
-# read, so IR_ACTIVITY stands for the hot-node workload.
+# Power comes from the hot-node workload's activity on the final netlists.
+# IR_ACTIVITY, one toggle rate for every pin, replaces it only when given.
 IR_SLICE_ODB  ?= $(SLICE_FINAL)/6_final.odb
 IR_TOP_ODB    ?= $(TOP_FINAL)/6_final.odb
 IR_SLICE_SPEF ?= $(SLICE_FINAL)/6_final.spef
 IR_TOP_SPEF   ?= $(TOP_FINAL)/6_final.spef
 IR_SLICE_VIEW ?= $(SLICE_VIEWS)/rns_slice_tt.lib
-IR_ACTIVITY   ?= 0.2
 IR_DIR        ?= $(SCRIPTS_OUT)/ir
+IR_SAIF       ?= $(IR_DIR)/workload.saif
+IR_RUN_SAIF   ?= $(IR_DIR)/run.saif
+IR_ACTIVITY   ?=
 
+ir_activity = $(if $(IR_ACTIVITY),RNS_ACTIVITY=$(IR_ACTIVITY),RNS_SAIF=$(IR_SAIF))
 ir_split = RNS_TOP_ODB=$(IR_TOP_ODB) RNS_TOP_SPEF=$(IR_TOP_SPEF) RNS_SLICE_VIEW=$(IR_SLICE_VIEW) \
-  RNS_ACTIVITY=$(IR_ACTIVITY) RNS_THREADS=3 $(1) $(OPENROAD_RUN) scripts/ir_split.tcl
+  RNS_THREADS=3 $(1) $(OPENROAD_RUN) scripts/ir_split.tcl
 
-ir-split:
+# The workload window and the whole bench run, both netlists in one bench
+.PHONY: workload-activity
+workload-activity: $(IR_SAIF)
+
+$(IR_SAIF): $(TOP_FINAL)/6_final.v $(SLICE_FINAL)/6_final.v tb/rns_tb.sv model/rns_model.sv \
+            tests/models/fakeram_256x128.v scripts/workload_activity.py
 	mkdir -p $(IR_DIR)
-	$(call ir_split,RNS_SLICE_ODB=$(IR_SLICE_ODB) RNS_SLICE_SPEF=$(IR_SLICE_SPEF) \
+	python3 scripts/workload_activity.py --top-netlist $(TOP_FINAL)/6_final.v \
+	  --slice-netlist $(SLICE_FINAL)/6_final.v --out $@ --run-out $(IR_RUN_SAIF) --work $(IR_DIR)/activity
+
+ir-split: $(if $(IR_ACTIVITY),,workload-activity)
+	mkdir -p $(IR_DIR)
+	$(call ir_split,$(ir_activity) $(if $(IR_ACTIVITY),,RNS_RUN_SAIF=$(IR_RUN_SAIF)) \
+	  RNS_SLICE_ODB=$(IR_SLICE_ODB) RNS_SLICE_SPEF=$(IR_SLICE_SPEF) \
 	  RNS_OUT=$(IR_DIR)) > $(IR_DIR)/summary.txt 2>&1; status=$$?; cat $(IR_DIR)/summary.txt; exit $$status
 
-# The slice without its VDD straps on M5, and a bump plan without VDD bumps
-# (taken from the plan that ir-split wrote)
-ir-split-fault: $(IR_DIR)/bumps.txt
-	mkdir -p $(IR_DIR)/open_grid $(IR_DIR)/no_vdd_bump
+# The slice without its VDD straps on M5, a bump plan without VDD bumps
+# (taken from the plan that ir-split wrote), and an activity file whose
+# scope names no instance of the design
+ir-split-fault: $(IR_DIR)/bumps.txt workload-activity
+	mkdir -p $(IR_DIR)/open_grid $(IR_DIR)/no_vdd_bump $(IR_DIR)/wrong_scope
 	RNS_ODB=$(IR_SLICE_ODB) RNS_FAULT_ODB=$(IR_DIR)/open_grid/rns_slice.odb \
 	  $(OPENROAD_RUN) tests/cases/ir_open_grid.tcl
-	$(call scripts_must_fail,$(call ir_split,RNS_SLICE_ODB=$(IR_DIR)/open_grid/rns_slice.odb \
+	$(call scripts_must_fail,$(call ir_split,$(ir_activity) RNS_SLICE_ODB=$(IR_DIR)/open_grid/rns_slice.odb \
 	  RNS_OUT=$(IR_DIR)/open_grid),$(IR_DIR)/open_grid/result.txt,VDD: the grid is open)
 	grep -v '^VDD ' $(IR_DIR)/bumps.txt > $(IR_DIR)/no_vdd_bump/bumps.txt
-	$(call scripts_must_fail,$(call ir_split,RNS_SLICE_ODB=$(IR_SLICE_ODB) RNS_SLICE_SPEF=$(IR_SLICE_SPEF) \
+	$(call scripts_must_fail,$(call ir_split,$(ir_activity) RNS_SLICE_ODB=$(IR_SLICE_ODB) RNS_SLICE_SPEF=$(IR_SLICE_SPEF) \
 	  RNS_BUMPS=$(IR_DIR)/no_vdd_bump/bumps.txt RNS_OUT=$(IR_DIR)/no_vdd_bump),$(IR_DIR)/no_vdd_bump/result.txt,no bump feeds VDD$$)
+	sed 's/^(INSTANCE rns_tb$$/(INSTANCE rns_bench/' $(IR_SAIF) > $(IR_DIR)/wrong_scope/workload.saif
+	$(call scripts_must_fail,$(call ir_split,RNS_SAIF=$(IR_DIR)/wrong_scope/workload.saif RNS_SLICE_ODB=$(IR_SLICE_ODB) \
+	  RNS_SLICE_SPEF=$(IR_SLICE_SPEF) RNS_OUT=$(IR_DIR)/wrong_scope),$(IR_DIR)/wrong_scope/result.txt,pins annotated from .*wrong_scope/workload.saif)
 
 # The plan is written before the analysis, so it stands whatever ir-split finds
 $(IR_DIR)/bumps.txt:
