@@ -16,42 +16,61 @@ The design is built in ASAP7 with OpenROAD-flow-scripts as eight hardened
 0.63 V, 100 C. The specification is [doc/specification.rst](doc/specification.rst),
 the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-<img src="runs/rns_slice_route.png" width="300" alt="routed slice">
+<img src="runs/rns_top_t19_route.png" width="480" alt="routed top">
 
-*The routed slice (run S11), metal layers only: four banks on the south edge,
-the logic in the north band and between the facing bank pairs.*
+*The routed top (run T19) with the eight slices merged, metal layers only:
+two rows of four slices, the 12 um channels between them and the north
+band with the reply merge, the ring and the sequencer.*
 
 ## Status
 
-The slice `rns_slice` is routed to GDS and passes `signoff run
-signoff/rns_slice.toml` in full: **SIGNOFF PASS**, 28 checks passed, none
-pending (run S12, the S11 flow rebuilt from its sources on a new machine;
-excerpt [runs/rns_slice_signoff_s12.txt](runs/rns_slice_signoff_s12.txt)).
-Its last timing misses after routing are closed by a threshold-voltage ECO
-on the routed layout, a flow stage of its own.
+The design is not signed off yet. Both levels have passed `signoff run` in
+full, but the run of record, one `make signoff` from a clean checkout that
+rebuilds both levels, has not finished, and one own check stays open (the
+slice views against flat timing).
 
-The top `rns_top` is routed to GDS with the slice GDS merged and passes
-`signoff run signoff/rns_top.toml` in full: **SIGNOFF PASS**, 29 checks
-passed, none pending (run T19, `--record`; record
-[runs/t16_t19_top.rst](runs/t16_t19_top.rst), excerpt
-[runs/rns_top_signoff_t19.txt](runs/rns_top_signoff_t19.txt)). T19 is
-T15's routed top with its last stage run again by `make -C flow top-eco`
-at commit 3e7b6bd: the route ECO sets the global router's layer range
-again before its incremental route (T15's ECO had moved the nets that
-cross the north slice row off M7, and 11 pins were over the slew limit),
-swaps the drivers of slice input pins over 120 ps for stronger cells and
-repairs the paths into the slices against 60 ps more uncertainty; the
-first Vt-swap pass routes again the nets that the route ECO left in
-violation, and the Vt-swap passes plan against 70 ps more on the slices'
-checks on the routed parasitics, which the slices' views lack. Setup
-+26.7 ps and hold +8.1 ps at every corner in every mode, slew and
-capacitance met, port skew 39.0 ps at SS, `VDD` drop 1.66%, routing
-without violation, LVS pass, DRC clean on the tool's 422 of 2,108
-windows, power 154.3 mW; flat timing across both levels met in every mode
-and corner (+10.9 ps). The run's figures are the top's row in
-`runs/signoff.csv`. The project's own checks leave one item open: the IR
-split's `VDDS` and `VSS` totals. T18, the same flow without the last
-change, also passed sign-off (+11.6 ps) but missed flat timing by 40.6 ps.
+- Slice `rns_slice`: **SIGNOFF PASS**, 28 checks, none pending, in the clean
+  rebuild of commit 27a3080 (a fresh clone with an empty `build/`; the
+  rebuilt netlist is identical to run S12's, and every sign-off figure
+  equals S12's). The die-area goal of 19,600 um2 passes. The lock check is
+  not applicable in a clone outside the project's folder; `signoff lock`
+  passes in the project at the same commit.
+- Top `rns_top`: **SIGNOFF PASS**, 29 checks, none pending, in run T19
+  (T15's routed top with its last stage run again, `--record`; record
+  [runs/t16_t19_top.rst](runs/t16_t19_top.rst), excerpt
+  [runs/rns_top_signoff_t19.txt](runs/rns_top_signoff_t19.txt)). T19 was
+  built on the earlier slice views with 60 and 70 ps of extra setup
+  uncertainty on the slices' checks. The clean rebuild of the top, on the
+  new views with 5 ps, was in its route stage when this commit was made.
+- The slice timing views now carry the slice's OCV and the input slew
+  (runs V1 to V3, [runs/v1_v3_slice_views.rst](runs/v1_v3_slice_views.rst)).
+  On T19's layout, top timing on the views agrees with flat timing within
+  2.0 ps on every setup path into a slice; 12 of 240 rows, each with more
+  than 100 ps of slack, are optimistic by more than 5 ps (worst +18.7 ps).
+  With the earlier views 148 rows were, by up to 72.2 ps. The check stands
+  in `signoff/pending` after three attempts.
+
+`make signoff` is the run of record. It fails unless both levels give
+SIGNOFF PASS and every own script passes, and it writes one summary with
+each step's wall time. The stages measured so far in the clean clone, at 8
+threads for the flow and beside each other where the table says so, are
+given below.
+
+| Step | Wall time | Beside | Result |
+|---|---|---|---|
+| slice flow, synthesis to GDS (`make -C flow slice-eco`, run alone first, at commit 72901bc) | 2,906 s | | pass, 26 Vt swaps as in S12 |
+| `make signoff` at 27a3080: slice stages reused, slice views in three sessions | 510 s | | pass |
+| slice sign-off, `-j 4` | 968 s | top flow | SIGNOFF PASS, 28 checks |
+| top synthesis to placement | 6 minutes | slice sign-off | pass |
+| top clock tree | 8 minutes | slice sign-off | pass |
+| top route, finish, route ECO, Vt swaps, views | not finished | | |
+| top sign-off, own scripts | not run | | |
+
+The whole run will not fit in a six-hour window on this 15-core machine
+before the top's sign-off and scripts have run. It resumes from its saved
+stages: `make signoff` again reuses every flow stage whose inputs kept their
+content (`scripts/stage_stamps.py`) and runs the views, sign-off and
+scripts again.
 
 The RTL is frozen at commit f6fed17 and has changed twice since, at 8d3b7bc
 (reply merge by column, for finding L1) and at c5ece0e (the sequencer's
@@ -86,8 +105,6 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 | Slice utilization (cells, taps, banks over core) | 56% | 57.3% | `make targets-report`, S11 |
 | SLVT share, slice | at most 25% | 10.4% of cells, 7.6% of area | `make targets-report`, S11 |
 | Slice clock latency at SS | | 361 to 456 ps, mean 404 ps | `make targets-report`, S11 |
-| Slice cells | nearest 24,000 after synthesis | 25,114 synthesized; 32,299 routed (8,820 buffers, 7,426 registers) | S11 |
-| Top's own cells after synthesis | 16,000 planned | 18,063 | T1 |
 | Top global route | no overflow | 0 in 8 minutes (T14: 0 in 9) | T15 |
 | Top hold after the tree | 0 | +5.0 ps with 1,082 buffers on 392 endpoints (flow, placement parasitics; T14 651 on 869) | T15 |
 | Top setup, hold at sign-off | 0 | met at every corner in every mode (setup +26.7 ps, hold +8.1 ps, TNS 0); T18 +11.6 and +8.1 ps; T15 +12.5 and +3.2 ps | sign-off, T19 final |
@@ -104,29 +121,51 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 | Four-state, slice reset | control outputs known | pass on the routed slice | `make checks`, S11 |
 | Four-state, top power cycle | top outputs known, served after | pass on T19's final netlist with the routed S12 slice netlist (7 reply beats correct); the open clamp fails | `make check-four-state`, T19 |
 | Flat timing across both levels | met | met in every mode and corner on T19's final netlist and SPEF: setup +10.9 ps (func and func_off, slow, `u_load_route/head_q[57]` into `u_slice3/u_load_in/entry[195]`), hold +3.9 ps (fast); the planted faults fail (T18: setup -40.6 ps, 44 endpoints; T15: -44.9 ps, 112) | `make flat-timing`, T19 |
-| IR drop split by level | 3% per rail at 1.25 times the workload | on T19's final layout with its SPEF: `VDD` 2.55% (top cells), met; `VSS` 4.20% (slice 1.16%, top pins 3.04%, top cells 2.09%), `VDDS` 4.44% (slice 1.01%, top pins 3.43%), at a 0.2 toggle rate, as in T15; the planted faults fail; open | `make ir-split`, T19 |
+| Slice views against flat timing | views within 5 ps of flat timing, or pessimistic | 12 of 240 rows optimistic by more than 5 ps, worst +18.7 ps hold (244 ps slack) and +10.1 ps setup (335 ps slack); setup into the slices within 2.0 ps; the earlier views 148 rows, +72.2 ps; the planted fault (setup values 50 ps low) fails; open | `make view-timing`, T19 with the views written again (V1) |
+| Die area | 19,600 um2 slice, 210,800 um2 top | slice 19,600 um2, goal passed in the clean slice sign-off; top 210,800 um2 by T19's sign-off figure, whose run came before the goal | sign-off, clean slice rebuild and T19 |
+| Cells by kind | 24,000 a slice and 16,000 in the top planned | slice 25,114 synthesized, 32,299 routed (6,006 hold buffers, 1,782 repair, 1,168 clock tree); top 21,139 and 33,570 (5,003 hold, 7,759 repair, 2,288 clamps); 291,962 in all | `make cell-kinds`, clean slice rebuild and T19 |
+| UPF names | every name in the final netlist, isolation instances equal to the clamps | pass, 2,288 isolation instances against 2,288 clamps; the misspelt clamp fails | `make check-upf`, T19 |
+| IR drop split by level | 3% per rail at 1.25 times the workload; slice 0.75%, top 2.25% | `VDD` 1.965% (top cells), `VDDS` 1.886% (slice 0.287%, top pins 1.599%), `VSS` 1.971% (slice 0.569%, top pins 1.402%, top cells 1.295%), all met, on S12's and T19's final layouts with the workload's window activity on both final netlists; each copy 17.10 to 17.22 mW; the three planted faults fail (at a 0.2 toggle rate, T19: `VDDS` 4.44%, `VSS` 4.20%) | `make ir-split`, S12 and T19 |
 
 ## Closed and open
 
 Closed: specification, interface and design review (findings R1 to R8, C1
 to C5 and L1 fixed), Murphi models, the RTL of both levels and its freeze,
 the self-checking testbench with coverage above 90%, constraints by mode,
-the slice flow to GDS with its tree balance and ECO stages and its sign-off,
-the slice's views (LEF and one Liberty a corner, each from its own session,
-from the routed slice), the top's scan stitching, grid by domain, clock tree
-balance, routing, route ECO and sign-off (T19, SIGNOFF PASS), flat timing
-across both levels (T19), the top's views (LEF and one Liberty a corner
-from T19's final layout, each from its own session, by `make -C flow
-top-views`), and the project's own checks, each with its failing case (all
-planted faults ran on T19 and failed as they must).
+the slice flow to GDS with its tree balance and ECO stages and its sign-off
+(again in the clean rebuild), the top's scan stitching, grid by domain,
+clock tree balance, routing, route ECO and sign-off (T19), flat timing
+across both levels (T19), the IR split at the workload's activity (every
+rail and share met), the hand-off set (`make handoff`), the UPF name check,
+the cell counts by kind, and the project's own checks, each with its failing
+case.
 
 Open, with the runs that show them:
 
-- By the project's IR split (T19), `VDDS` (4.44%) and `VSS` (4.20%) are
-  over their 3% totals at 1.25 times the workload: the top's pin share
-  (3.43% and 3.04%) exceeds its 2.25% budget and the slice's own share
-  (1.01% and 1.16%) its 0.75%; `VDD` meets it (2.55%). Sign-off's IR check,
-  on its own terms, passes every rail.
+- The run of record. One `make signoff` from a clean checkout has rebuilt
+  and signed off the slice, and the top's flow was still running when this
+  commit was made (table above). The top's figures of record are T19's until
+  that run ends. T19 rests on the earlier slice views and the 60 and 70 ps
+  margins.
+- The slice views against flat timing (`view_timing` in `signoff/pending`),
+  12 of 240 rows optimistic by more than 5 ps after three attempts (runs V1
+  to V3). The design is not signed off on this item.
+- Release 1.0 has not been made (see Release).
+
+## Cell budget
+
+Routed, the block holds 291,962 cells against the specification's plan of
+208,000 (its budget table gives the counts by kind). Nothing is removed here.
+The first kind to remove would be the hold buffers, 53,051 in all: 4,921 of
+each slice's 6,006 and 3,540 of the top's 5,003 lead only to scan inputs,
+on the direct hops of the chains, most of them inserted by the repair after
+global routing at its 15 ps (slice) and 20 ps (top) hold margins. Ordering
+the chains by clock-tree leaf, or keeping the margin only for the paths that
+lose hold in detailed routing, would remove most of the 42,908 on scan hops.
+Without any hold buffer a slice would still hold about 26,300 cells, above
+the planned 24,000. The top's 7,759 repair buffers
+(3,600 from placement repair and 3,596 on long wires) follow from the
+floorplan's long nets, and no saving was measured for them.
 
 ## Known weaknesses
 
@@ -145,9 +184,11 @@ Open, with the runs that show them:
   cycle after an offer (no grant can come then). The row-1 write enable that
   survived before was not drawn in this run, since the top's RTL change
   changed the draw.
-- The slice's 15 ps hold margin after global routing cost 1,496 hold buffers
-  in S11 (4,844 in S10, 526 in S9 at 5 ps); a margin only on the paths that
-  lose hold in detailed routing would save most of them.
+- The slice's 15 ps hold margin after global routing is costly: the routed
+  S12 slice holds 6,006 hold buffers, 1,510 of them from the tree stage
+  (`make cell-kinds`), while the global route's log reports 1,496 inserted
+  there; the two counts have not been reconciled. A margin only on the paths
+  that lose hold in detailed routing would save most of them.
 - Detailed routing of the slice takes about 53 minutes and 15 to 19 GB at 8
   threads.
 - The top's route ECO (`top-route-eco`) repairs with new buffers, but a
@@ -172,32 +213,42 @@ Open, with the runs that show them:
   a violation names, but the router reworks their neighbourhood over all
   its iterations (14 minutes in T18). In a trial on T16's layout it
   rebuilt one of two violations at the same place.
-- The slice's timing views carry neither its own on-chip variation nor the
-  input slew's effect on the hold buffers behind its input pins, so the
-  top's repair works against a margin of its own on the checks that the
-  slices capture: 60 ps in the route ECO and 70 ps in the Vt-swap passes,
-  taken from the gaps that flat timing measured (57 ps on T15's layout,
-  up to 63 ps on T18's). Views that held the slice's variation would make
-  the margin unnecessary.
+- The slice views hold one delay per output arc for setup and hold, and a
+  lumped 29.6 fF load on the clock pin; 12 of 240 compared rows stay
+  optimistic by more than 5 ps (runs V1 to V3). The top's ECO stages keep
+  5 ps of extra setup uncertainty on the slices' checks, from the 2.0 ps
+  measured on the paths into the slices.
+- The top's own Liberty views are timed again like the slice's, but there is
+  no flat reference above the top to measure their accuracy.
 - In T19 the fourth and last Vt-swap pass still swapped 8 cells, so the
   stage ended at its pass limit rather than when no swap was left;
   sign-off and flat timing of the result pass.
 - In this OpenROAD build, `read_spef -corner` and a hold query after a cell
   swap stop with a segmentation fault, so the ECO reads one SPEF for both
   corners and plans its swaps from a single query; sign-off judges the result.
-- The IR split script takes its power from a 0.2 toggle rate, not from the
-  workload's activity.
+- The IR split's activity run builds both final netlists with the kit's
+  cell models in Verilator, which takes about 24 minutes and 5 GB. The timer
+  gives no activity to pins behind the clock-to-output arcs of macros (the
+  banks' read data, the slice outputs in the top), so their power is left
+  out, and the slices' clock buffers whose names hold a slash take the
+  activity propagated from their gates. Sign-off's own activity covers the
+  whole bench run rather than the window (17.4 against 17.2 mW a slice).
+- The top's GDS holds the shapes of every cell shared with the slice layout
+  twice after the flow's merge; the geometry is unchanged and DRC and LVS
+  passed (T19).
+- Each level has one SPEF for all corners, because the kit's extraction
+  rules hold a single model.
 - `scan_out` is unknown after reset in functional operation, because each
   chain ends on a data flop without reset; the four-state check requires it
   known only while the slices are forced unknown.
 - The nine-chain scan shift takes about 38 minutes in Icarus and runs only
   outside CI, since CI doesn't place the top.
-- The top's own logic maps to 18,063 cells against the planned 16,000, most of
-  it the reply merge (T1); 28,894 placed cells in T5 with the tree and repair.
 - The flow's own mode leaves `scan_en` free, so repair works on the path from
   `scan_en` to the ring flops' scan enables (about -480 ps in flow mode),
   which sign-off's modes don't have.
-- The UPF has been read as Tcl but not by a UPF tool, since none is installed.
+- No UPF tool is installed, so no UPF tool has read the UPF. `make check-upf`
+  stands in: it reads the file as Tcl and checks every name against the final
+  top netlists and the isolation instances against the clamps.
 - Verilator 5.046 reuses a class field read before a method call that changes
   it; the testbench avoids that pattern, and the comments say where.
 
@@ -223,15 +274,32 @@ both levels, the slice flow through placement with its placed checks, the
 floorplan and scan check and the placed-fault case, early sign-off of the
 placed slice and of the top's synthesized netlist, and the project's own
 checks (slice scan shift, clamps, four-state power cycle and slice reset),
-each with its failing case. A run of commit c37b42f from a clean clone with
-an empty HOME passed in 1,272 s on this machine; the nine-chain top scan is
+each with its failing case. A run of commit e92073f from a clean clone with
+an empty HOME passed in 659 s on this machine; the nine-chain top scan is
 left out there with a notice, since CI does not place the top.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs
-`signoff run` on each, then the own checks, flat timing, the IR split and the
-targets report with their failing cases; it runs outside CI and takes several
-hours. Other targets: `make bench`, `make mutants`, `make model`,
+`make signoff` rebuilds both levels from a clean checkout to GDS: the slice
+flow, then the top's flow beside the slice's sign-off, then the top's
+sign-off beside the own scripts (scan shift of every chain, clamps,
+four-state, flat timing, the slice views against flat timing, the IR split
+at the workload, the targets, the cell counts and the UPF check, each with
+its failing case). It fails unless both levels give SIGNOFF PASS and every
+script passes, and `build/signoff_run/summary.txt` holds the verdicts and
+each step's wall time. It runs outside CI and takes several hours.
+`make handoff` then collects the hand-off set into `build/handoff/` with its
+manifest (Remote Node Server Integration Notes).
+
+Other targets: `make bench`, `make mutants`, `make model`,
 `make -C flow slice-place`, `slice-cts`, `slice-route`, `slice-finish`,
 `slice-eco`, `slice-views`, `top-place`, `top-cts`, `top-route`, `top-finish`,
-`top-views`, `make early`, `make checks`, `make flat-timing`, `make ir-split`
-and `make targets-report`. Builds go to `build/`.
+`top-eco`, `top-views`, `make early`, `make checks`, `make flat-timing`,
+`make view-timing`, `make workload-activity`, `make ir-split`,
+`make targets-report`, `make cell-kinds` and `make check-upf`. Builds go to
+`build/`.
+
+## Release
+
+Release 1.0 has not been made. `signoff run --release` needs nothing open,
+and the clean run of record has not finished and the slice views' check is
+open. Until then the signed-off layouts are S12 (slice) and T19 (top), at
+the commits their records name.
