@@ -1,0 +1,134 @@
+=====================================================
+C1: Clean Rebuild, IR Split at the Workload, Bumps
+=====================================================
+
+C1 is the first ``make signoff`` from a fresh clone with an empty
+``build/``, run at 8 flow threads on this 15-core, 48 GB machine. Beside it,
+the IR split was moved to the workload's activity and sign-off's bump
+sources to the specification's plan. Both were judged on S12's and T19's
+final layouts.
+
+Clean rebuild
+=============
+
+The slice flow ran alone first, at commit 72901bc, with ``make -C flow
+slice-eco``; ``make signoff`` then started at commit 27a3080 and reused
+every slice stage, whose inputs had kept their content. The Vt-swap stage
+had stopped the slice before: it looked for the top's slice clock pins on
+every level ("8 slice clock pins expected"), so 72901bc gave the top's
+settings to the top alone (``flow/rns_top/final.mk``).
+
+The table below gives each step that has ended.
+
+.. list-table:: C1 steps
+   :header-rows: 1
+
+   * - Step
+     - Started (UTC)
+     - Wall time
+     - Result
+   * - slice synthesis to GDS
+     - 18:59
+     - 2,906 s
+     - pass; 26 Vt swaps; ``6_final.v`` byte-identical to S12's
+   * - slice views, three sessions
+     - 19:57
+     - 510 s
+     - pass, views with the input-slew tables (run V1)
+   * - slice sign-off, ``-j 4``, beside the top's flow
+     - 20:05
+     - 968 s
+     - SIGNOFF PASS, 28 checks; setup +3.7 ps, hold +3.9 ps, power 17.54 mW,
+       die area 19,600 um2 (goal met), every figure as in S12
+   * - top synthesis, floorplan, placement
+     - 20:06
+     - 6 minutes
+     - pass
+   * - top clock tree
+     - 20:12
+     - 8 minutes
+     - pass
+   * - top global route and its repair
+     - 20:19
+     - running at this record
+     - setup repair from 42 endpoints to +13.0 ps; hold repair on 3,793
+       endpoints at its 20 ps margin
+
+Sign-off's lock check is not applicable in the clone, which lies outside
+the project's folder; ``signoff lock`` passes in the project at the same
+commit. The top's sign-off and the own scripts had not started when this
+record was written. ``make signoff`` resumes from the saved stages.
+
+IR split at the workload
+========================
+
+``make ir-split`` took its power from a 0.2 toggle rate, which gave each
+slice 39.6 mW against sign-off's 17.5 mW. ``make workload-activity`` now
+runs the testbench's hot-node workload on both final netlists with the
+kit's cell models and writes the activity of the workload window (4,903.1
+to 8,028.1 ns) as SAIF, and the split reads it per slice copy and for the
+top. M8 and M9 take M7's sheet resistance, as sign-off's analysis does.
+
+.. list-table:: IR split at 1.25 times the workload (S12 and T19)
+   :header-rows: 1
+
+   * - Rail
+     - Slice
+     - Top pins
+     - Top cells
+     - Total
+     - At a 0.2 toggle rate
+   * - ``VDD``
+     - none
+     - none
+     - 1.965%
+     - 1.965%
+     - 2.554%
+   * - ``VDDS``
+     - 0.287%
+     - 1.599%
+     - none
+     - 1.886%
+     - 4.437%
+   * - ``VSS``
+     - 0.569%
+     - 1.402%
+     - 1.295%
+     - 1.971%
+     - 4.199%
+
+Every rail meets 3%, the slice share (0.569%) its 0.75% and the top share
+(1.965%) its 2.25%. The copies draw 17.10 to 17.22 mW in the window (17.39
+to 17.44 mW over the whole run, against sign-off's 17.54 mW), and the top
+151.71 mW in all. At the workload itself the split reads the slice at 0.230%
+(``VDD``) and 0.455% (``VSS``) against sign-off's 0.26% and 0.45%. The split
+prints the remaining differences. Sign-off counts activity over the whole
+bench run rather than the window, and the timer gives no activity to the
+pins behind the macros' clock-to-output arcs (6,204 pins a slice, 4,576 in
+the top), whose power is left out. The three planted faults (open slice
+grid, no ``VDD`` bump, a SAIF whose scope names nothing) fail. The split
+took 39 minutes, 24 of them to build the activity run.
+
+Bump plan
+=========
+
+Sign-off's bump sources did not follow the specification's plan: they
+started at y = 20 um and ran one checkerboard over the whole die, so four
+slices had four ``VDDS`` bumps instead of five and the south row stood 8 um
+inside the slices. ``flow/scripts/bump_sources.tcl`` now gives the plan of
+the specification (from (35, 32) um, ``VDDS`` at each slice's corners and
+centre; 40 ``VDDS``, 38 ``VSS`` and 6 ``VDD`` bumps) and fails on a bump
+that lands on no strap of its net. Sign-off's IR check on T19 with the new
+sources (``--only ir``) passes:
+
+======  ===============  ===============
+Rail    Earlier sources  Plan's sources
+======  ===============  ===============
+VDD     1.66%            1.75%
+VDDS    1.31%            1.35%
+VSS     1.37%            1.18%
+======  ===============  ===============
+
+The ``VDD`` drop rose because the band's bump row moved from y = 320 um to
+332 um, further from the top cells in the west margin (worst node
+``clkbuf_3_4_0_clkregion_west_net``). It is 0.05 points under the limit.

@@ -109,7 +109,7 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 | Top hold after the tree | 0 | +5.0 ps with 1,082 buffers on 392 endpoints (flow, placement parasitics; T14 651 on 869) | T15 |
 | Top setup, hold at sign-off | 0 | met at every corner in every mode (setup +26.7 ps, hold +8.1 ps, TNS 0); T18 +11.6 and +8.1 ps; T15 +12.5 and +3.2 ps | sign-off, T19 final |
 | Top slew, capacitance at sign-off | Liberty and SDC limits | met at every corner, worst slew 291.5 ps at SS (`wire12018/A`), worst capacitance 15.9 fF at FF (T15: 11 pins over, worst 692.8 ps, after the route ECO had moved the north-row crossings off M7) | sign-off, T19 final |
-| Top IR drop at sign-off, own share | 1.8% per rail | `VDD` 1.66% (11.6 mV at `clkbuf_3_4_0_clkregion_west_net`), `VDDS` 1.31%, `VSS` 1.37% (T14 `VDD` 2.04%) | sign-off, T19 final |
+| Top IR drop at sign-off, own share | 1.8% per rail | with the specification's bump plan (40 `VDDS`, 38 `VSS`, 6 `VDD` bumps): `VDD` 1.75% (12.2 mV at `clkbuf_3_4_0_clkregion_west_net`), `VDDS` 1.35%, `VSS` 1.18%; with the earlier sources, whose plan differed, 1.66%, 1.31% and 1.37% | sign-off `--only ir` on T19 final ([runs/c1_closure.rst](runs/c1_closure.rst)) |
 | Top LVS, routing | clean | LVS pass; 0 router violations (T17: 1 and T15: 2, spacings to the undrawn routing obstructions at the slices' west outlines; the first Vt-swap pass now routes such nets again) | sign-off, T19 final |
 | Top DRC | clean | clean on 422 of 2,108 windows (the tool's sample); SIGNOFF PASS, 29 checks passed in the same run | sign-off, T19 final |
 | Top power at the workload | | 154.3 mW (T15: 154.2, T14: 158.6) | sign-off, T19 final |
