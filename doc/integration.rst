@@ -223,37 +223,36 @@ the power-up sequence. Bank contents are lost with ``VDDS``.
 4.2 Bumps
 ---------
 
-The bumps stand on a 50 um checkerboard, with ``VDDS`` and ``VSS`` over the
-slices and ``VDD`` and ``VSS`` alternating in the north band. The counts of
-the top's sign-off configuration are given below.
+The bumps stand on a 50 um grid at x = 35 + 50i and y = 32 + 50j um (Remote
+Node Server Specification, section 9.2). Over each slice they alternate from
+``VDDS`` at its south-west corner, and in the north band ``VDD`` and ``VSS``
+alternate from the west. The counts are given below.
 
 ========  =====  ==============================================
 Rail      Bumps  Placement
 ========  =====  ==============================================
-``VDDS``  36     four or five over each slice
-``VSS``   42     four or five over each slice, six in the band
+``VDDS``  40     five over each slice, at its corners and centre
+``VSS``   38     four over each slice, six in the band
 ``VDD``   6      in the band
 ========  =====  ==============================================
 
-Each bump is fed at up to five points, 3 um apart, on an M9 strap of its
-net. Sign-off centres the grid on the die, at x = 35 + 50i and y = 20 + 50j
-um. The plan of the Remote Node Server Specification, section 9.2, and the M8
-straps of the top's mesh put the rows at y = 32 + 50j um instead, with 40
-``VDDS`` and 38 ``VSS`` bumps, and the project's IR split uses that plan.
+Sign-off feeds each bump at up to five points, 3 um apart, on an M9 strap of
+its net. The project's IR split holds the grid nodes under a 16 um pad.
 
 4.3 IR drop
 -----------
 
 Sign-off's static IR drop at the hot-node workload is given below per level
-and rail. The limits are the specification's shares of the 3% limit at 1.25
-times the workload (Remote Node Server Specification, section 9.3).
+and rail, the top's with the bump plan above (``--only ir`` on T19's layout).
+The limits are the specification's shares of the 3% limit at 1.25 times the
+workload (Remote Node Server Specification, section 9.3).
 
 =====  ========  =====  =====  ===
 Level  Rail      Drop   Limit  Run
 =====  ========  =====  =====  ===
-top    ``VDD``   1.66%  1.8%   T19
-top    ``VDDS``  1.31%  1.8%   T19
-top    ``VSS``   1.37%  1.8%   T19
+top    ``VDD``   1.75%  1.8%   T19
+top    ``VDDS``  1.35%  1.8%   T19
+top    ``VSS``   1.18%  1.8%   T19
 slice  ``VDD``   0.26%  0.6%   S12
 slice  ``VSS``   0.45%  0.6%   S12
 =====  ========  =====  =====  ===
@@ -387,11 +386,9 @@ The following items are open or limit the hand-off:
   (at SS on T19's layout the hold constraint of ``req0_valid`` rises from
   571.8 ps to 617.0 ps at zero slew). Their accuracy has no flat reference at
   this level and was not measured.
-* The project's IR split takes its power from a 0.2 toggle rate. On T19's
-  layout it puts ``VDDS`` and ``VSS`` over the 3% limit at 1.25 times the
-  workload, while sign-off's IR check passes on all three rails. The split is
-  being changed to use the workload's activity, and until that has run the
-  figures of record are those in the README.
+* The top's ``VDD`` drop at sign-off is 1.75% against 1.8% with the bump
+  plan. The six ``VDD`` bumps stand in the north band, and the worst node is
+  a clock buffer in the west margin, about 145 um south of them.
 * After the flow's merge the top's GDS holds the shapes of each cell shared
   with the slice layout twice. The file is larger but the geometry is
   unchanged, and sign-off DRC and LVS passed on T19.
