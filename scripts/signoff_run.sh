@@ -12,7 +12,7 @@ cd "$(dirname "$0")/.."
 SIGNOFF=${SIGNOFF:-signoff}
 SLICE_JOBS=${SLICE_JOBS:-4}
 TOP_JOBS=${TOP_JOBS:-6}
-SCRIPT_JOBS=${SCRIPT_JOBS:-3}
+SCRIPT_JOBS=${SCRIPT_JOBS:-4}
 OUT=build/signoff_run
 mkdir -p "$OUT"
 : > "$OUT/times.txt"
@@ -42,10 +42,12 @@ verdict() {
   echo "${line:-no verdict}"
 }
 
-# Own scripts, SCRIPT_JOBS chains at a time; a chain's scripts run in
-# order, because the later ones read the results of the first
-CHAINS=(check-scan-top check-scan-top-fault check-scan,check-clamps,check-four-state,check-four-state-slice
-        flat-timing,view-timing,view-timing-fault,flat-timing-fault ir-split,ir-split-fault
+# Own scripts, SCRIPT_JOBS chains at a time and the longest first; a
+# chain's scripts run in order, because the later ones read the results of
+# the first. On T19's layout the flat-timing chain took about 45 minutes,
+# the IR split's 45 and each nine-chain scan shift about 30.
+CHAINS=(flat-timing,view-timing,view-timing-fault,flat-timing-fault ir-split,ir-split-fault
+        check-scan-top check-scan-top-fault check-scan,check-clamps,check-four-state,check-four-state-slice
         targets-report,targets-fault,cell-kinds,check-upf,check-upf-fault)
 SCRIPTS=($(echo "${CHAINS[@]}" | tr ',' ' '))
 
