@@ -4,9 +4,10 @@
 # ============================================================================
 
 import argparse
+import json
 import re
+import subprocess
 import sys
-import tkinter
 from collections import defaultdict
 from pathlib import Path
 
@@ -45,50 +46,98 @@ def fail(message):
 # UPF as Tcl
 # ============================================================================
 
+def splitlist(text):
+    """The elements of a Tcl list, as Tcl's own split gives them."""
+    items, i, n = [], 0, len(text)
+    while True:
+        while i < n and text[i].isspace():
+            i += 1
+        if i >= n:
+            return items
+        if text[i] == "{":
+            depth, j = 1, i + 1
+            while j < n and depth:
+                if text[j] == "\\":
+                    j += 2
+                    continue
+                depth += {"{": 1, "}": -1}.get(text[j], 0)
+                j += 1
+            if depth:
+                fail(f"unmatched brace in the list {text!r}")
+            items.append(text[i + 1:j - 1])
+            i = j
+            continue
+        quoted = text[i] == '"'
+        j, word = i + 1 if quoted else i, []
+        while j < n and (text[j] != '"' if quoted else not text[j].isspace()):
+            if text[j] == "\\" and j + 1 < n:
+                word.append(text[j + 1])
+                j += 2
+                continue
+            word.append(text[j])
+            j += 1
+        if quoted and j >= n:
+            fail(f"unmatched quote in the list {text!r}")
+        items.append("".join(word))
+        i = j + 1 if quoted else j
+
+
+# Each UPF command becomes a Tcl procedure that prints its words as JSON, so
+# that the file's own loops and variables run in Tcl itself
+RECORDER = """
+package require json::write
+json::write indented 0
+foreach command {%s} {
+  proc $command args [format {
+    puts [json::write array [json::write string %%s] {*}[lmap word $args {json::write string $word}]]
+  } $command]
+}
+if {[catch {source %s} message]} {
+  puts stderr "UPF-ERROR $message"
+  puts stderr $::errorInfo
+  exit 1
+}
+"""
+
+
 def read_upf(path):
     """Each UPF command as (name, first argument, options), in the order the file gives them."""
-    interp = tkinter.Tcl()
-    commands, refused = [], []
-
-    def refuse(message):
-        refused.append(message)
-        raise ValueError(message)
-
-    def recorder(command):
-        def record(*words):
-            options = defaultdict(list)
-            names = []
-            accepted = COMMANDS[command]
-            words = list(words)
-            while words:
-                word = words.pop(0)
-                if not word.startswith("-"):
-                    names.append(word)
-                    continue
-                if word not in accepted:
-                    refuse(f"{command} option {word} is not read by this check")
-                if accepted[word] == FLAG:
-                    options[word].append("")
-                    continue
-                if not words:
-                    refuse(f"{command} option {word} has no value")
-                if accepted[word] == VALUE and word in options:
-                    refuse(f"{command} option {word} given twice")
-                options[word].append(words.pop(0))
-            if len(names) != 1:
-                refuse(f"{command} takes one name, got {names}")
-            commands.append((command, names[0], dict(options)))
-        return record
-
-    for command in COMMANDS:
-        interp.createcommand(command, recorder(command))
+    script = RECORDER % (" ".join(COMMANDS), "{" + str(path) + "}")
     try:
-        interp.eval(f"source {{{path}}}")
-    except tkinter.TclError as error:
-        trace = interp.getvar("errorInfo").splitlines()
+        result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"tclsh did not read {path}: {error}")
+    if result.returncode != 0:
+        trace = result.stderr.splitlines()
+        message = next((line[len("UPF-ERROR "):] for line in trace if line.startswith("UPF-ERROR ")), result.stderr.strip())
         where = next((line.strip() for line in trace if "line" in line and "file" in line), "")
-        fail(f"{path} does not read: {refused[0] if refused else error} {where}".rstrip())
-    return interp, commands
+        fail(f"{path} does not read: {message} {where}".rstrip())
+
+    commands = []
+    for line in result.stdout.splitlines():
+        command, *words = json.loads(line)
+        options = defaultdict(list)
+        names = []
+        accepted = COMMANDS[command]
+        while words:
+            word = words.pop(0)
+            if not word.startswith("-"):
+                names.append(word)
+                continue
+            if word not in accepted:
+                fail(f"{path} does not read: {command} option {word} is not read by this check")
+            if accepted[word] == FLAG:
+                options[word].append("")
+                continue
+            if not words:
+                fail(f"{path} does not read: {command} option {word} has no value")
+            if accepted[word] == VALUE and word in options:
+                fail(f"{path} does not read: {command} option {word} given twice")
+            options[word].append(words.pop(0))
+        if len(names) != 1:
+            fail(f"{path} does not read: {command} takes one name, got {names}")
+        commands.append((command, names[0], dict(options)))
+    return commands
 
 
 # ============================================================================
@@ -172,7 +221,7 @@ def main():
     for path in (args.upf, args.netlist, args.pg_netlist):
         if not Path(path).is_file():
             fail(f"missing input {path}")
-    interp, commands = read_upf(args.upf)
+    commands = read_upf(args.upf)
     errors = []
 
     # ---------------------------------------------------------------- supplies
@@ -183,13 +232,13 @@ def main():
         elif command == "create_supply_net":
             supply_nets.add(name)
         elif command == "connect_supply_net":
-            for port in interp.splitlist(options["-ports"][0]):
+            for port in splitlist(options["-ports"][0]):
                 if name not in supply_nets or port not in supply_ports:
                     errors.append(f"connect_supply_net {name} -ports {port}: not a supply net and port of the UPF")
                 elif port != name:
                     errors.append(f"supply port {port} joins net {name}, but a port of the netlist is its own net")
         elif command == "create_supply_set":
-            functions = dict(interp.splitlist(value) for value in options.get("-function", []))
+            functions = dict(splitlist(value) for value in options.get("-function", []))
             for function, net in functions.items():
                 if net not in supply_nets:
                     errors.append(f"supply set {name} {function} {net} is not a supply net of the UPF")
@@ -198,7 +247,7 @@ def main():
             if name not in supply_ports:
                 errors.append(f"add_port_state {name}: not a supply port of the UPF")
             for state in options["-state"]:
-                port_states[name].add(interp.splitlist(state)[0])
+                port_states[name].add(splitlist(state)[0])
 
     ports, nets, supplies = read_supplies(args.pg_netlist, args.top, supply_nets)
     for port in sorted(supply_ports):
@@ -223,14 +272,14 @@ def main():
     for command, name, options in commands:
         if command != "create_power_domain":
             continue
-        primary = dict(interp.splitlist(value) for value in options.get("-supply", [])).get("primary")
+        primary = dict(splitlist(value) for value in options.get("-supply", [])).get("primary")
         if primary not in supply_sets:
             errors.append(f"power domain {name} has no primary supply set of the UPF")
             continue
         domains[name] = primary
         if "-include_scope" in options:
             scope_domain = name
-        for element in interp.splitlist(options.get("-elements", [""])[0]):
+        for element in splitlist(options.get("-elements", [""])[0]):
             if netlist.cell(element) is None:
                 errors.append(f"power domain {name} element {element} is not an instance of the netlist")
             element_domain[hierarchical(element)] = name
@@ -293,8 +342,8 @@ def main():
 
         # Slice pins that the strategy covers
         covered = set()
-        excluded = set(interp.splitlist(value.get("-exclude_elements", "")))
-        for element in interp.splitlist(value.get("-elements", "")):
+        excluded = set(splitlist(value.get("-exclude_elements", "")))
+        for element in splitlist(value.get("-elements", "")):
             instance, _, pin = element.partition("/")
             cell = netlist.cell(instance)
             if cell is None or element_domain.get(hierarchical(instance)) != value["-domain"]:
@@ -317,8 +366,8 @@ def main():
 
         # Named clamp instances against the clamps of the covered pins
         named = set()
-        for entry in interp.splitlist(value.get("-instance", "")):
-            instance, pin = interp.splitlist(entry)
+        for entry in splitlist(value.get("-instance", "")):
+            instance, pin = splitlist(entry)
             cell = netlist.cell(instance)
             if cell is None:
                 errors.append(f"{name} instance {instance} not in the netlist")
@@ -355,13 +404,13 @@ def main():
     psts = {}
     for command, name, options in commands:
         if command == "create_pst":
-            psts[name] = interp.splitlist(options["-supplies"][0])
+            psts[name] = splitlist(options["-supplies"][0])
             for supply in psts[name]:
                 if supply not in supply_ports and supply not in supply_nets:
                     errors.append(f"power state table {name}: {supply} is not a supply of the UPF")
         elif command == "add_pst_state":
             table = options["-pst"][0]
-            states = interp.splitlist(options["-state"][0])
+            states = splitlist(options["-state"][0])
             if table not in psts or len(states) != len(psts[table]):
                 errors.append(f"power state {name} does not fit table {table}")
                 continue
