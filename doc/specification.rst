@@ -627,8 +627,8 @@ Item                             Budget
 ===============================  =================================================
 cells                            24,000 per slice, 16,000 in the top, 208,000 in
                                  all (8 x 24,000 + 16,000) as planned; measured
-                                 32,299 per slice and 33,570 in the top routed,
-                                 291,962 in all (table below)
+                                 32,299 per slice and 33,756 in the top routed,
+                                 292,148 in all (table below)
 ``REPLY_DEPTH``                  5, chosen from 4 to 7 after the first synthesis
                                  to come nearest 24,000 cells per slice
 reply throughput                 one beat per cycle, at least 0.98 beats per cycle
@@ -637,12 +637,10 @@ SLVT                             at most 25% of the cells at each level
 ===============================  =================================================
 
 The plan's cell counts were set before the flow's insertions were known. The
-measured counts below are those of ``make cell-kinds``. The slice figures
-come from the clean rebuild of the slice, whose netlist is identical to run
-S12's. The top figures come from run T19 and will be replaced by those of
-the top's clean rebuild. Logic after synthesis includes the buffers that
-synthesis leaves and the floorplan removes (1,787 in the slice, 1,202 in the
-top).
+measured counts below are those of ``make cell-kinds`` in the clean rebuild
+of both levels (run C1), whose slice netlist is identical to run S12's.
+Logic after synthesis includes the buffers that synthesis leaves and the
+floorplan removes (1,787 in the slice, 1,202 in the top).
 
 ======================  =========  =========  =========  =========
 Kind                    Slice,     Slice,     Top,       Top,
@@ -652,18 +650,18 @@ logic                   17,675     15,888     14,349     13,147
 registers               7,422      7,422      4,500      4,500
 clock gates             15         15         0          0
 clamps                  0          0          2,288      2,288
-clock tree              0          1,168      0          609
-delay chains            0          2          0          240
-hold buffers            0          6,006      0          5,003
-repair buffers          0          1,782      0          7,759
+clock tree              0          1,168      0          616
+delay chains            0          2          0          239
+hold buffers            0          6,006      0          5,127
+repair buffers          0          1,782      0          7,815
 tie cells               2          16         2          24
-cells                   25,114     32,299     21,139     33,570
+cells                   25,114     32,299     21,139     33,756
 ======================  =========  =========  =========  =========
 
-Routed, the block holds 8 x 32,299 + 33,570 = 291,962 cells against the
+Routed, the block holds 8 x 32,299 + 33,756 = 292,148 cells against the
 planned 208,000, and 222,051 after synthesis. The planned size is corrected
 to these counts. Hold buffers are the largest inserted kind. Of them, 4,921
-in the slice and 3,540 in the top lead only to scan inputs, on the direct
+in the slice and 3,540 in T19's top lead only to scan inputs, on the direct
 hops from one flop's output to the next flop's scan input.
 
 ``REPLY_DEPTH`` moves the slice size most. One slot is 9 x 128 = 1,152 flops,

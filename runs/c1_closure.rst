@@ -50,14 +50,36 @@ The table below gives each step that has ended.
      - pass
    * - top global route and its repair
      - 20:19
-     - running at this record
-     - setup repair from 42 endpoints to +13.0 ps; hold repair on 3,793
-       endpoints at its 20 ps margin
+     - 100 minutes
+     - 0 overflow; setup repair from 42 endpoints; hold repair on 3,793
+       endpoints at its 20 ps margin (T15: 3,801)
+   * - top detailed route
+     - 21:59
+     - 23 minutes
+     - 2 violations (finish stage: setup -40.7 ps, TNS -135 ps)
+   * - top route ECO
+     - 22:31
+     - 17 minutes
+     - 488 slice-input drivers made stronger, 33 cells resized against 5 ps
+       on the slices' checks; new route with 2 violations; setup -9.8 ps
+   * - top Vt-swap passes
+     - 22:48
+     - 20 minutes
+     - pass 1 routed the 2 nets again (0 violations) and swapped 13 cells,
+       pass 2 swapped 4 and pass 3 none (T19 still swapped 8 in its fourth)
+   * - top final report, GDS, views
+     - 23:08
+     - 12 minutes
+     - setup WNS 0 and TNS 0, no hold violation in the flow's report
+   * - top flow in all (``top_flow`` step)
+     - 20:06
+     - 11,656 s
+     - pass
 
 Sign-off's lock check is not applicable in the clone, which lies outside
 the project's folder; ``signoff lock`` passes in the project at the same
-commit. The top's sign-off and the own scripts had not started when this
-record was written. ``make signoff`` resumes from the saved stages.
+commit. The top's sign-off and the own scripts started at 23:20, beside
+each other. ``make signoff`` resumes from the saved stages.
 
 IR split at the workload
 ========================

@@ -63,8 +63,10 @@ given below.
 | slice sign-off, `-j 4` | 968 s | top flow | SIGNOFF PASS, 28 checks |
 | top synthesis to placement | 6 minutes | slice sign-off | pass |
 | top clock tree | 8 minutes | slice sign-off | pass |
-| top route, finish, route ECO, Vt swaps, views | not finished | | |
-| top sign-off, own scripts | not run | | |
+| top global route and repair, detailed route | 123 minutes | | 0 overflow, 2 router violations |
+| top finish, route ECO, Vt-swap passes, GDS, views | 58 minutes | | route fix to 0 violations; 13, 4 and 0 swaps; flow setup WNS 0 |
+| top flow in all | 11,656 s | | pass |
+| top sign-off, own scripts | running at this commit | each other | see below |
 
 The whole run will not fit in a six-hour window on this 15-core machine
 before the top's sign-off and scripts have run. It resumes from its saved
