@@ -81,6 +81,53 @@ the project's folder; ``signoff lock`` passes in the project at the same
 commit. The top's sign-off and the own scripts started at 23:20, beside
 each other. ``make signoff`` resumes from the saved stages.
 
+Own scripts on the clean netlists
+================================
+
+The own scripts ran beside the top's sign-off, three chains at a time. The
+table below gives each result.
+
+.. list-table:: C1 own scripts
+   :header-rows: 1
+
+   * - Script
+     - Wall time
+     - Result
+   * - ``check-scan``, ``check-scan-top``, ``check-scan-top-fault``
+     - 63 s, 1,422 s, 1,524 s
+     - slice 8 chains; top 9 of 9 chains, 63,876 flops, 8,300 cycles; the
+       planted fault fails
+   * - ``check-clamps``, ``check-four-state``, ``check-four-state-slice``
+     - 21 s, 194 s, 16 s
+     - 2,288 of 2,288 clamped; power cycle with 7 reply beats correct; slice
+       reset; the planted faults fail (excerpt ``c1_release_checks.txt``)
+   * - ``flat-timing``, ``flat-timing-fault``
+     - 726 s, 75 s
+     - 18 of 18 items met: setup +15.2 ps at SS (``u_load_route/head_q[8]``
+       into ``u_slice3/u_load_in/entry[284]``), hold +3.9 ps at FF; faults fail
+   * - ``view-timing``, ``view-timing-fault``
+     - 90 s, 70 s
+     - 19 of 240 rows optimistic by more than 5 ps, worst +18.4 ps (hold,
+       scan hop from ``u_slice6`` to ``u_slice7``, 292 ps slack) and +10.1 ps
+       (setup out of ``u_slice7``, 373 ps slack); setup into the slices within
+       2.3 ps; the fault fails
+   * - ``targets-report``, ``targets-fault``
+     - 84 s, 82 s
+     - met: top SLVT 13.67% of cells and 12.06% of area; faults fail
+   * - ``cell-kinds``
+     - 4 s
+     - top 21,139 cells after synthesis and 33,756 routed (5,127 hold
+       buffers, 7,815 repair buffers)
+   * - ``check-upf``, ``check-upf-fault``
+     - 2 s each
+     - failed: the check used Python's tkinter, which the system Python of
+       the clean environment lacks. Fixed at 5ee4f8a (the UPF is read by
+       ``tclsh``); run again in the clone with the fix, the check passes
+       (2,288 isolation instances against 2,288 clamps) and its fault fails
+
+With 5 ps in place of 60 and 70 ps on the slices' checks, flat timing meets
+every item, with more setup margin than T19 (+10.9 ps) and the same hold.
+
 IR split at the workload
 ========================
 

@@ -24,9 +24,10 @@ band with the reply merge, the ring and the sequencer.*
 
 ## Status
 
-The design is not signed off yet. Both levels have passed `signoff run` in
-full, but the run of record, one `make signoff` from a clean checkout that
-rebuilds both levels, has not finished, and one own check stays open (the
+The design is not signed off yet. The run of record, one `make signoff` from
+a clean checkout that rebuilds both levels (run C1), has signed off the slice
+and rebuilt the top, whose sign-off misses the `VDD` IR limit by 0.03
+points with the specification's bump plan, and one own check stays open (the
 slice views against flat timing).
 
 - Slice `rns_slice`: **SIGNOFF PASS**, 28 checks, none pending, in the clean
@@ -40,8 +41,13 @@ slice views against flat timing).
   [runs/t16_t19_top.rst](runs/t16_t19_top.rst), excerpt
   [runs/rns_top_signoff_t19.txt](runs/rns_top_signoff_t19.txt)). T19 was
   built on the earlier slice views with 60 and 70 ps of extra setup
-  uncertainty on the slices' checks. The clean rebuild of the top, on the
-  new views with 5 ps, was in its route stage when this commit was made.
+  uncertainty on the slices' checks. The clean rebuild of the top (run C1,
+  on the new views with 5 ps) ran its flow to GDS in 11,656 s and meets flat
+  timing in every mode and corner (+15.2 ps setup, +3.9 ps hold). Its
+  sign-off, the first with the specification's bump plan, finds `VDD` at
+  1.83% against 1.8% (12.8 mV in the west margin, far from the band's six
+  `VDD` bumps); the item stands in `signoff/pending` and needs a change of
+  the top's grid at its floorplan stage.
 - The slice timing views now carry the slice's OCV and the input slew
   (runs V1 to V3, [runs/v1_v3_slice_views.rst](runs/v1_v3_slice_views.rst)).
   On T19's layout, top timing on the views agrees with flat timing within
@@ -66,7 +72,8 @@ given below.
 | top global route and repair, detailed route | 123 minutes | | 0 overflow, 2 router violations |
 | top finish, route ECO, Vt-swap passes, GDS, views | 58 minutes | | route fix to 0 violations; 13, 4 and 0 swaps; flow setup WNS 0 |
 | top flow in all | 11,656 s | | pass |
-| top sign-off, own scripts | running at this commit | each other | see below |
+| top sign-off, `-j 6` | running at this commit (every check but DRC done; `ir` fails on `VDD`, 1.83% against 1.8%) | own scripts | |
+| own scripts, three chains | 1,524 s for the longest so far; the IR split still running | top sign-off | all pass but the view check (open) and the UPF check (fixed after, see [runs/c1_closure.rst](runs/c1_closure.rst)) |
 
 The whole run will not fit in a six-hour window on this 15-core machine
 before the top's sign-off and scripts have run. It resumes from its saved
@@ -118,12 +125,12 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 | Top SLVT share | at most 25% | 13.63% of cells, 12.03% of area (T18: 13.52%, 11.95%) | `make targets-report`, T19 |
 | Top clock balanced to slice latency (R7) | within 62 ps of the mean | port skew 39.0 ps at SS, 25.7 ps at TT, 29.8 ps at FF (T14: 74.6 ps at SS); clock pin slew 24.8 ps at TT; top registers 712.8 to 782.4 ps at SS (T14: 715.5 to 826.7 ps) | sign-off and `make targets-report`, T19 |
 | Scan shift, slice | every chain | 8 of 8 chains, 7,422 flops | `make checks`, S11 |
-| Scan shift, nine top chains | every chain | 9 of 9, 63,876 flops, 8,300 cycles on T19's final netlist with the routed S12 slice netlist (1,756 s); the planted `iso_n`-only clamp fails chain 2 (1,613 s) | `make check-scan-top`, T19 |
-| Slice outputs clamped | every one | 2,288 of 2,288 on T19's final netlist; the bypassed clamp fails (2,287 of 2,288) | `make check-clamps`, T19 |
+| Scan shift, nine top chains | every chain | C1: 9 of 9, 63,876 flops, 8,300 cycles on the clean final netlists (1,422 s); the planted `iso_n`-only clamp fails (1,524 s); T19 the same | `make check-scan-top`, C1 and T19 |
+| Slice outputs clamped | every one | 2,288 of 2,288 on C1's and T19's final netlists; the bypassed clamp fails (2,287 of 2,288) | `make check-clamps`, C1 ([runs/c1_release_checks.txt](runs/c1_release_checks.txt)) and T19 |
 | Four-state, slice reset | control outputs known | pass on the routed slice | `make checks`, S11 |
-| Four-state, top power cycle | top outputs known, served after | pass on T19's final netlist with the routed S12 slice netlist (7 reply beats correct); the open clamp fails | `make check-four-state`, T19 |
-| Flat timing across both levels | met | met in every mode and corner on T19's final netlist and SPEF: setup +10.9 ps (func and func_off, slow, `u_load_route/head_q[57]` into `u_slice3/u_load_in/entry[195]`), hold +3.9 ps (fast); the planted faults fail (T18: setup -40.6 ps, 44 endpoints; T15: -44.9 ps, 112) | `make flat-timing`, T19 |
-| Slice views against flat timing | views within 5 ps of flat timing, or pessimistic | 12 of 240 rows optimistic by more than 5 ps, worst +18.7 ps hold (244 ps slack) and +10.1 ps setup (335 ps slack); setup into the slices within 2.0 ps; the earlier views 148 rows, +72.2 ps; the planted fault (setup values 50 ps low) fails; open | `make view-timing`, T19 with the views written again (V1) |
+| Four-state, top power cycle | top outputs known, served after | pass on C1's and T19's final netlists with the routed slice netlist (7 reply beats correct); the open clamp fails | `make check-four-state`, C1 ([runs/c1_release_checks.txt](runs/c1_release_checks.txt)) and T19 |
+| Flat timing across both levels | met | C1 (the clean top, 5 ps margins): met in every mode and corner, setup +15.2 ps (SS, `u_load_route/head_q[8]` into `u_slice3`), hold +3.9 ps (FF); T19: setup +10.9 ps, hold +3.9 ps; the planted faults fail | `make flat-timing`, C1 and T19 |
+| Slice views against flat timing | views within 5 ps of flat timing, or pessimistic | C1: 19 of 240 rows optimistic by more than 5 ps, worst +18.4 ps hold (292 ps slack) and +10.1 ps setup (373 ps slack); setup into the slices within 2.3 ps. T19 with the views written again: 12 rows, +18.7 ps; with the earlier views 148 rows, +72.2 ps. The planted fault fails; open | `make view-timing`, C1 and T19 (V1) |
 | Die area | 19,600 um2 slice, 210,800 um2 top | slice 19,600 um2, goal passed in the clean slice sign-off; top 210,800 um2 by T19's sign-off figure, whose run came before the goal | sign-off, clean slice rebuild and T19 |
 | Cells by kind | 24,000 a slice and 16,000 in the top planned | slice 25,114 synthesized, 32,299 routed (6,006 hold buffers, 1,782 repair, 1,168 clock tree); top 21,139 and 33,570 (5,003 hold, 7,759 repair, 2,288 clamps); 291,962 in all | `make cell-kinds`, clean slice rebuild and T19 |
 | UPF names | every name in the final netlist, isolation instances equal to the clamps | pass, 2,288 isolation instances against 2,288 clamps; the misspelt clamp fails | `make check-upf`, T19 |
