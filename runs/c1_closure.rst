@@ -76,10 +76,32 @@ The table below gives each step that has ended.
      - 11,656 s
      - pass
 
+The top's sign-off (``-j 6``, 2,717 s from 23:20, beside the own scripts)
+ends in SIGNOFF FAIL on one check, ``ir``: the top's ``VDD`` drop is 1.83%
+against 1.8%, 12.8 mV at ``clkbuf_3_4_0_clkregion_west_net`` in the west
+margin, about 145 um south of the band's six ``VDD`` bumps. It is the first
+sign-off with the specification's bump plan (below). Every other check
+passes (excerpt ``rns_top_signoff_c1.txt``):
+
+=================  =====================  =====================
+Figure             C1                     T19
+=================  =====================  =====================
+setup, SS          +13.7 ps               +26.7 ps
+setup, TT / FF     +190.4 / +282.4 ps     +195.4 / +277.3 ps
+hold, SS / FF      +12.3 / +9.6 ps        +8.1 / +10.1 ps
+port skew, SS      18.0 ps                39.0 ps
+IR ``VDD``         1.83% (plan's bumps)   1.66% (earlier bumps)
+IR ``VDDS``        1.35%                  1.31%
+IR ``VSS``         1.18%                  1.37%
+power              154.4 mW               154.3 mW
+DRC, LVS, routing  clean                  clean
+=================  =====================  =====================
+
 Sign-off's lock check is not applicable in the clone, which lies outside
 the project's folder; ``signoff lock`` passes in the project at the same
-commit. The top's sign-off and the own scripts started at 23:20, beside
-each other. ``make signoff`` resumes from the saved stages.
+commit. The ``VDD`` item now stands in the pending list. The next attempt
+is a change of the top's ``VDD`` grid in the west margin at the
+floorplan stage. ``make signoff`` resumes from the saved stages.
 
 Own scripts on the clean netlists
 ================================

@@ -363,3 +363,25 @@ banks.
      - clean (422 windows); 0 router violations; SIGNOFF PASS; flat timing met
      - 5,056
      - ``t16_t19_top.rst``
+   * - C1 slice
+     - rns_slice
+     - 72901bc to 27a3080, clean clone with an empty ``build/`` (``make signoff``)
+     - GDS; full sign-off
+     - +3.7 (sign-off)
+     - 0 (sign-off)
+     - +3.9 (sign-off)
+     - 0
+     - clean (40 windows); 0 router violations; SIGNOFF PASS; netlist identical to S12
+     - 5,095
+     - ``c1_closure.rst``
+   * - C1 top
+     - rns_top
+     - 27a3080 (slice views with OCV and slew tables, 5 ps margins), clean clone (``make signoff``)
+     - GDS; full sign-off
+     - +13.7 (sign-off)
+     - 0 (sign-off)
+     - +9.6 (sign-off)
+     - 0
+     - clean (422 windows); 0 router violations; SIGNOFF FAIL on ``ir`` only (``VDD`` 1.83% against 1.8%); flat timing met
+     - 5,091
+     - ``c1_closure.rst``

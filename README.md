@@ -47,7 +47,11 @@ slice views against flat timing).
   sign-off, the first with the specification's bump plan, finds `VDD` at
   1.83% against 1.8% (12.8 mV in the west margin, far from the band's six
   `VDD` bumps); the item stands in `signoff/pending` and needs a change of
-  the top's grid at its floorplan stage.
+  the top's grid at its floorplan stage. Every other check of the top
+  passes: setup +13.7 ps at SS (T19 +26.7), +190.4 ps at TT and +282.4 ps
+  at FF; hold +12.3 ps at SS and +9.6 ps at FF; port skew 18.0 ps at SS
+  (T19 39.0); LVS, routing and DRC on the tool's 422 windows clean; the
+  die-area goal met; power 154.4 mW.
 - The slice timing views now carry the slice's OCV and the input slew
   (runs V1 to V3, [runs/v1_v3_slice_views.rst](runs/v1_v3_slice_views.rst)).
   On T19's layout, top timing on the views agrees with flat timing within
@@ -72,8 +76,8 @@ given below.
 | top global route and repair, detailed route | 123 minutes | | 0 overflow, 2 router violations |
 | top finish, route ECO, Vt-swap passes, GDS, views | 58 minutes | | route fix to 0 violations; 13, 4 and 0 swaps; flow setup WNS 0 |
 | top flow in all | 11,656 s | | pass |
-| top sign-off, `-j 6` | running at this commit (every check but DRC done; `ir` fails on `VDD`, 1.83% against 1.8%) | own scripts | |
-| own scripts, three chains | 1,524 s for the longest so far; the IR split still running | top sign-off | all pass but the view check (open) and the UPF check (fixed after, see [runs/c1_closure.rst](runs/c1_closure.rst)) |
+| top sign-off, `-j 6` | 2,717 s | own scripts | SIGNOFF FAIL on `ir` alone (`VDD` 1.83% against 1.8%), 28 checks passed ([runs/rns_top_signoff_c1.txt](runs/rns_top_signoff_c1.txt)) |
+| own scripts, three chains | 1,524 s for the longest finished; the IR split still running at this commit | top sign-off | all pass but the view check (open) and the UPF check (fixed after, see [runs/c1_closure.rst](runs/c1_closure.rst)) |
 
 The whole run will not fit in a six-hour window on this 15-core machine
 before the top's sign-off and scripts have run. It resumes from its saved
