@@ -104,7 +104,7 @@ is a change of the top's ``VDD`` grid in the west margin at the
 floorplan stage. ``make signoff`` resumes from the saved stages.
 
 Own scripts on the clean netlists
-================================
+=================================
 
 The own scripts ran beside the top's sign-off, three chains at a time. The
 table below gives each result.
