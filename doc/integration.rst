@@ -243,16 +243,17 @@ its net. The project's IR split holds the grid nodes under a 16 um pad.
 -----------
 
 Sign-off's static IR drop at the hot-node workload is given below per level
-and rail, the top's with the bump plan above (``--only ir`` on T19's layout).
+and rail, the top's with the bump plan above (run C1, the clean rebuild; T19's
+layout gives 1.75%, 1.35% and 1.18%).
 The limits are the specification's shares of the 3% limit at 1.25 times the
 workload (Remote Node Server Specification, section 9.3).
 
 =====  ========  =====  =====  ===
 Level  Rail      Drop   Limit  Run
 =====  ========  =====  =====  ===
-top    ``VDD``   1.75%  1.8%   T19
-top    ``VDDS``  1.35%  1.8%   T19
-top    ``VSS``   1.18%  1.8%   T19
+top    ``VDD``   1.83%  1.8%   C1
+top    ``VDDS``  1.35%  1.8%   C1
+top    ``VSS``   1.18%  1.8%   C1
 slice  ``VDD``   0.26%  0.6%   S12
 slice  ``VSS``   0.45%  0.6%   S12
 =====  ========  =====  =====  ===
@@ -378,17 +379,20 @@ The following items are open or limit the hand-off:
 
 * The slice views remain optimistic by up to 18.7 ps on hold and 10.1 ps on
   setup against flat timing, for the reasons given in section 3.2.
-* T19 was built and signed off with the earlier slice views, against 60 ps
-  and 70 ps of extra uncertainty on the slices' checks. No top has yet been
-  built with the new views and the 5 ps margin.
+* The clean rebuild of the top on the new views with the 5 ps margin (run
+  C1) passes every sign-off check but ``ir``: its ``VDD`` drop is 1.83%
+  against 1.8% with the bump plan of section 4.2. Flat timing meets every
+  item there (setup +15.2 ps, hold +3.9 ps), and the view comparison on its
+  layout gives 19 rows optimistic by more than 5 ps, worst +18.4 ps.
 * The top's Liberty views are made as the slice's are, with every setup and
   hold constraint timed again with the top's derates over the input slew
   (at SS on T19's layout the hold constraint of ``req0_valid`` rises from
   571.8 ps to 617.0 ps at zero slew). Their accuracy has no flat reference at
   this level and was not measured.
-* The top's ``VDD`` drop at sign-off is 1.75% against 1.8% with the bump
-  plan. The six ``VDD`` bumps stand in the north band, and the worst node is
-  a clock buffer in the west margin, about 145 um south of them.
+* The top's ``VDD`` drop at sign-off is 1.83% against 1.8% with the bump
+  plan (C1). The six ``VDD`` bumps stand in the north band, and the worst
+  node is a clock buffer in the west margin, about 145 um south of them.
+  The top's grid must change at its floorplan stage.
 * After the flow's merge the top's GDS holds the shapes of each cell shared
   with the slice layout twice. The file is larger but the geometry is
   unchanged, and sign-off DRC and LVS passed on T19.
