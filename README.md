@@ -155,15 +155,18 @@ case.
 
 Open, with the runs that show them:
 
-- The run of record. One `make signoff` from a clean checkout has rebuilt
-  and signed off the slice, and the top's flow was still running when this
-  commit was made (table above). The top's figures of record are T19's until
-  that run ends. T19 rests on the earlier slice views and the 60 and 70 ps
-  margins.
+- The top's `VDD` IR drop at sign-off with the specification's bump plan,
+  1.83% against 1.8% in run C1 (`rns_top:ir:drop/VDD` in `signoff/pending`).
+  The next attempt is a denser `VDD` grid in the west margin at the top's
+  floorplan stage, then the run of record again. Until it passes, the top of
+  C1 is not signed off, and T19 (signed off with the earlier bump sources and
+  slice views) stays the last top that passed.
 - The slice views against flat timing (`view_timing` in `signoff/pending`),
   12 of 240 rows optimistic by more than 5 ps after three attempts (runs V1
   to V3). The design is not signed off on this item.
 - Release 1.0 has not been made (see Release).
+- The UPF check failed in C1's own run for a missing Python module and was
+  fixed after it (5ee4f8a); it passes on C1's netlists when run again.
 
 ## Cell budget
 
@@ -313,6 +316,6 @@ Other targets: `make bench`, `make mutants`, `make model`,
 ## Release
 
 Release 1.0 has not been made. `signoff run --release` needs nothing open,
-and the clean run of record has not finished and the slice views' check is
-open. Until then the signed-off layouts are S12 (slice) and T19 (top), at
-the commits their records name.
+and the top's `VDD` IR item and the slice views' check are open. The clean
+slice of run C1 is signed off; the last top that passed sign-off is T19, at
+the commit its record names.
