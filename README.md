@@ -138,7 +138,7 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 | Die area | 19,600 um2 slice, 210,800 um2 top | slice 19,600 um2, goal passed in the clean slice sign-off; top 210,800 um2 by T19's sign-off figure, whose run came before the goal | sign-off, clean slice rebuild and T19 |
 | Cells by kind | 24,000 a slice and 16,000 in the top planned | slice 25,114 synthesized, 32,299 routed (6,006 hold buffers, 1,782 repair, 1,168 clock tree); top 21,139 and 33,570 (5,003 hold, 7,759 repair, 2,288 clamps); 291,962 in all | `make cell-kinds`, clean slice rebuild and T19 |
 | UPF names | every name in the final netlist, isolation instances equal to the clamps | pass, 2,288 isolation instances against 2,288 clamps; the misspelt clamp fails | `make check-upf`, T19 |
-| IR drop split by level | 3% per rail at 1.25 times the workload; slice 0.75%, top 2.25% | `VDD` 1.965% (top cells), `VDDS` 1.886% (slice 0.287%, top pins 1.599%), `VSS` 1.971% (slice 0.569%, top pins 1.402%, top cells 1.295%), all met, on S12's and T19's final layouts with the workload's window activity on both final netlists; each copy 17.10 to 17.22 mW; the three planted faults fail (at a 0.2 toggle rate, T19: `VDDS` 4.44%, `VSS` 4.20%) | `make ir-split`, S12 and T19 |
+| IR drop split by level | 3% per rail at 1.25 times the workload; slice 0.75%, top 2.25% | C1: `VDD` 1.899% (top cells), `VDDS` 1.886% (slice 0.287%, top pins 1.599%), `VSS` 1.971% (slice 0.569%, top pins 1.402%, top cells 1.332%), all met, with the workload's window activity on both final netlists; each copy 17.10 to 17.22 mW. Its `VDD` at the workload (1.52%) reads below sign-off's 1.83%, since its 16 um pads hold more grid nodes at the supply than sign-off's five points a bump. T19 the same within 0.07 points; at a 0.2 toggle rate T19 read `VDDS` 4.44%, `VSS` 4.20%; the three planted faults fail | `make ir-split`, C1 and T19 |
 
 ## Closed and open
 
