@@ -62,9 +62,8 @@ slice views against flat timing).
 
 `make signoff` is the run of record. It fails unless both levels give
 SIGNOFF PASS and every own script passes, and it writes one summary with
-each step's wall time. The stages measured so far in the clean clone, at 8
-threads for the flow and beside each other where the table says so, are
-given below.
+each step's wall time. The steps of C1, at 8 threads for the flow and beside
+each other where the table says so, are given below.
 
 | Step | Wall time | Beside | Result |
 |---|---|---|---|
@@ -77,13 +76,14 @@ given below.
 | top finish, route ECO, Vt-swap passes, GDS, views | 58 minutes | | route fix to 0 violations; 13, 4 and 0 swaps; flow setup WNS 0 |
 | top flow in all | 11,656 s | | pass |
 | top sign-off, `-j 6` | 2,717 s | own scripts | SIGNOFF FAIL on `ir` alone (`VDD` 1.83% against 1.8%), 28 checks passed ([runs/rns_top_signoff_c1.txt](runs/rns_top_signoff_c1.txt)) |
-| own scripts, three chains | 1,524 s for the longest finished; the IR split still running at this commit | top sign-off | all pass but the view check (open) and the UPF check (fixed after, see [runs/c1_closure.rst](runs/c1_closure.rst)) |
+| own scripts, three chains | 1,952 s for the longest (IR split), to 00:19 | top sign-off | all pass but the view check (open) and the UPF check (fixed after, see [runs/c1_closure.rst](runs/c1_closure.rst)); MAKE SIGNOFF FAIL ([runs/c1_make_signoff_summary.txt](runs/c1_make_signoff_summary.txt)) |
 
-The whole run will not fit in a six-hour window on this 15-core machine
-before the top's sign-off and scripts have run. It resumes from its saved
-stages: `make signoff` again reuses every flow stage whose inputs kept their
-content (`scripts/stage_stamps.py`) and runs the views, sign-off and
-scripts again.
+From the slice's synthesis to the last script, C1 took about 5 hours 10
+minutes (`make signoff` itself 4 hours 22 minutes, the slice flow having run
+first), so it fits a six-hour window on this 15-core machine with little to
+spare. A stopped run resumes from its saved stages: `make signoff` again
+reuses every flow stage whose inputs kept their content
+(`scripts/stage_stamps.py`) and runs the views, sign-off and scripts again.
 
 The RTL is frozen at commit f6fed17 and has changed twice since, at 8d3b7bc
 (reply merge by column, for finding L1) and at c5ece0e (the sequencer's
