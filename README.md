@@ -57,8 +57,9 @@ slice views against flat timing).
   On T19's layout, top timing on the views agrees with flat timing within
   2.0 ps on every setup path into a slice; 12 of 240 rows, each with more
   than 100 ps of slack, are optimistic by more than 5 ps (worst +18.7 ps).
-  With the earlier views 148 rows were, by up to 72.2 ps. The check stands
-  in `signoff/pending` after three attempts.
+  With the earlier views 148 rows were, by up to 72.2 ps. On C1's layout 19
+  rows are, worst +18.4 ps, with setup into the slices within 2.3 ps. The
+  check stands in `signoff/pending` after three attempts.
 
 `make signoff` is the run of record. It fails unless both levels give
 SIGNOFF PASS and every own script passes, and it writes one summary with
