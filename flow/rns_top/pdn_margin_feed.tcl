@@ -117,3 +117,174 @@ if {$vias == 0} {
 }
 puts [format "pdn_margin_feed: VDD strap on M7 at x = %.3f to %.3f um, %d vias" \
         [expr {$x0 / double($micron)}] [expr {$x1 / double($micron)}] $vias]
+
+# ---------------------------------------------------------------- west margin M9
+# With the specification's bump plan the west margin's cells draw VDD from
+# the band's bumps over 120 to 150 um of the margin. In run C1 the worst VDD
+# node was there: clkbuf_3_4_0_clkregion_west_net at (4.75, 187.38) um,
+# 12.8 mV, 1.83% against the top's 1.8%, beside ten more BUFx24 of the
+# clkregion_west tree; the margin's nodes read 4.3 mV at the band and
+# 12.4 mV where the margin meets the channel between the rows, while with
+# the supply held on the margin's M9 strap beside them the same cells read
+# 2.7 mV at most: the drop lies in the margin's height, which one M9 strap
+# of the mesh (1.6 um) and two M7 straps carry. Two more VDD straps on M9
+# widen it, each 1 um (M9.S.8) from every other M9 shape:
+#   - east of the mesh strap, 2 um wide (M9.W.5), beside each slice row,
+#     between the mesh's ground pieces in the band, the channel and the
+#     south margin;
+#   - west of the ground strap that runs along the core's edge, of mesh
+#     width, over the margin's whole height and into the band.
+# Each VDD strap of M8 in the margin that ends at the mesh strap, or at
+# the core's edge, is extended under the new strap, 1 um clear of every
+# other M8 shape, and joined to it by the mesh's M8-to-M9 via. Only M8 and
+# M9 change, which carry no signals in the top (MAX_ROUTING_LAYER = M7), so
+# placement and routing are those of a run without them.
+# Measured on C1's routed top with sign-off's per-instance power at 1x and
+# its bump points: worst VDD 12.8 mV as sign-off read it; 11.8 mV with the
+# east strap; 10.9 mV (1.55%) with both.
+set space [expr {round(1.0 * $micron)}]
+lassign $m9_strap mx0 my0 mx1 my1
+
+# The M8-to-M9 via of the mesh strap, the largest on VDD in the margin
+set via89 NULL
+set via_area 0
+foreach wire [$vdd getSWires] {
+  foreach shape [$wire getWires] {
+    if {![$shape isVia] || [$shape xMax] > $west} {
+      continue
+    }
+    set candidate [$shape getBlockVia]
+    if {$candidate ne "NULL" && [[$candidate getBottomLayer] getName] eq "M8" \
+          && [[$candidate getTopLayer] getName] eq "M9"} {
+      set area [expr {[$shape getDX] * [$shape getDY]}]
+      if {$area > $via_area} {
+        set via89 $candidate
+        set via_area $area
+      }
+    }
+  }
+}
+if {$via89 eq "NULL"} {
+  error "pdn_margin_feed.tcl: no M8-to-M9 via on VDD in the west margin"
+}
+
+# Shapes on M8 and M9 of every supply net
+proc margin_shapes {block layer} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach wire [$net getSWires] {
+      foreach shape [$wire getWires] {
+        if {![$shape isVia] && [$shape getTechLayer] eq $layer} {
+          lappend found [list [$net getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Lays a VDD strap on M9 from x0 to x1 in the free spans along y0..y1 (at
+# least 20 um each), then extends under it each VDD strap of M8 whose end
+# (east end when side is east, west end otherwise) lies between the strap
+# and the mesh strap, and puts a via on each.
+proc margin_strap {x0 x1 y0 y1 side} {
+  global block swire m8 m9 via89 space micron mx0 mx1
+  set blocks {}
+  foreach shape [margin_shapes $block $m9] {
+    lassign $shape net a b c d
+    if {$a < $x1 + $space && $c > $x0 - $space} {
+      lappend blocks [list [expr {$b - $space}] [expr {$d + $space}]]
+    }
+  }
+  set spans {}
+  set from $y0
+  foreach blocked [lsort -integer -index 0 $blocks] {
+    lassign $blocked b0 b1
+    if {$b0 - $from >= 20 * $micron} {
+      lappend spans [list $from [expr {min($b0, $y1)}]]
+    }
+    set from [expr {max($from, $b1)}]
+  }
+  if {$y1 - $from >= 20 * $micron} {
+    lappend spans [list $from $y1]
+  }
+  if {$spans eq ""} {
+    error "pdn_margin_feed.tcl: no free span for a VDD strap on M9 at x = [expr {$x0 / double($micron)}]"
+  }
+  set m8_shapes [margin_shapes $block $m8]
+  set joins 0
+  set length 0
+  foreach span $spans {
+    lassign $span s0 s1
+    odb::dbSBox_create $swire $m9 $x0 $s0 $x1 $s1 STRIPE
+    incr length [expr {$s1 - $s0}]
+    foreach strap $m8_shapes {
+      lassign $strap net a b c d
+      if {$net ne "VDD" || $b < $s0 || $d > $s1} {
+        continue
+      }
+      if {$side eq "east"} {
+        if {$c < $mx0 || $c > $mx1} {
+          continue
+        }
+        set patch [list $c $b $x1 $d]
+      } else {
+        if {$a <= $x1 || $a >= $mx0} {
+          continue
+        }
+        set patch [list $x0 $b $a $d]
+      }
+      lassign $patch p0 q0 p1 q1
+      set free 1
+      foreach other $m8_shapes {
+        lassign $other onet e f g h
+        if {$other ne $strap && $e < $p1 + $space && $g > $p0 - $space && $f < $q1 + $space && $h > $q0 - $space} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      odb::dbSBox_create $swire $m8 $p0 $q0 $p1 $q1 STRIPE
+      odb::dbSBox_create $swire $via89 [expr {($x0 + $x1) / 2}] [expr {($b + $d) / 2}] STRIPE
+      incr joins
+    }
+  }
+  if {$joins == 0} {
+    error "pdn_margin_feed.tcl: the VDD strap on M9 at x = [expr {$x0 / double($micron)}] joins no M8 strap"
+  }
+  puts [format "pdn_margin_feed: VDD strap on M9 at x = %.3f to %.3f um, %d pieces, %.1f um long, %d M8 straps joined" \
+          [expr {$x0 / double($micron)}] [expr {$x1 / double($micron)}] [llength $spans] \
+          [expr {$length / double($micron)}] $joins]
+}
+
+# East of the mesh strap, of M9's widest
+set width [expr {round(2.0 * $micron)}]
+set ex0 [expr {$mx1 + $space}]
+set ex1 [expr {$ex0 + $width}]
+if {$ex1 > $west} {
+  error "pdn_margin_feed.tcl: no room for a VDD strap on M9 between the mesh strap and the slices"
+}
+margin_strap $ex0 $ex1 [expr {$my0 + $space}] $my1 east
+
+# West of the core edge's ground strap, of mesh width, from the die's edge
+set edge NULL
+foreach shape [margin_shapes $block $m9] {
+  lassign $shape net a b c d
+  if {$c < $mx0 && ($edge eq "NULL" || $a < [lindex $edge 1])} {
+    set edge $shape
+  }
+}
+if {$edge eq "NULL"} {
+  error "pdn_margin_feed.tcl: no M9 shape west of the mesh strap"
+}
+set wx1 [expr {[lindex $edge 1] - $space}]
+set wx0 [expr {$wx1 - ($mx1 - $mx0)}]
+if {$wx0 < [[$block getDieArea] xMin]} {
+  error "pdn_margin_feed.tcl: no room for a VDD strap on M9 west of [lindex $edge 0] at x = [expr {[lindex $edge 1] / double($micron)}]"
+}
+margin_strap $wx0 $wx1 $my0 $my1 west
