@@ -186,12 +186,42 @@ proc margin_shapes {block layer} {
   return $found
 }
 
-# Lays a VDD strap on M9 from x0 to x1 in the free spans along y0..y1 (at
-# least 20 um each), then extends under it each VDD strap of M8 whose end
-# (east end when side is east, west end otherwise) lies between the strap
-# and the mesh strap, and puts a via on each.
-proc margin_strap {x0 x1 y0 y1 side} {
-  global block swire m8 m9 via89 space micron mx0 mx1
+# East of the mesh strap, of M9's widest
+set plans {}
+set width [expr {round(2.0 * $micron)}]
+set ex0 [expr {$mx1 + $space}]
+set ex1 [expr {$ex0 + $width}]
+if {$ex1 > $west} {
+  error "pdn_margin_feed.tcl: no room for a VDD strap on M9 between the mesh strap and the slices"
+}
+lappend plans [list $ex0 $ex1 [expr {$my0 + $space}] $my1 east]
+
+# West of the core edge's ground strap, of mesh width, from the die's edge
+set edge NULL
+foreach shape [margin_shapes $block $m9] {
+  lassign $shape net a b c d
+  if {$c < $mx0 && ($edge eq "NULL" || $a < [lindex $edge 1])} {
+    set edge $shape
+  }
+}
+if {$edge eq "NULL"} {
+  error "pdn_margin_feed.tcl: no M9 shape west of the mesh strap"
+}
+set wx1 [expr {[lindex $edge 1] - $space}]
+set wx0 [expr {$wx1 - ($mx1 - $mx0)}]
+if {$wx0 < [[$block getDieArea] xMin]} {
+  error "pdn_margin_feed.tcl: no room for a VDD strap on M9 west of [lindex $edge 0] at x = [expr {[lindex $edge 1] / double($micron)}]"
+}
+lappend plans [list $wx0 $wx1 $my0 $my1 west]
+
+# Each strap is laid on M9 from x0 to x1 in the free spans along y0..y1
+# (at least 20 um each); then each VDD strap of M8 whose end (east end for
+# the east strap, west end for the west one) lies between the new strap and
+# the mesh strap is extended under it, with a via. The straps are planned
+# first and laid in order, each seeing the shapes laid before it. The file
+# is sourced inside the flow's procedure, so this stays inline.
+foreach plan $plans {
+  lassign $plan x0 x1 y0 y1 side
   set blocks {}
   foreach shape [margin_shapes $block $m9] {
     lassign $shape net a b c d
@@ -261,30 +291,3 @@ proc margin_strap {x0 x1 y0 y1 side} {
           [expr {$x0 / double($micron)}] [expr {$x1 / double($micron)}] [llength $spans] \
           [expr {$length / double($micron)}] $joins]
 }
-
-# East of the mesh strap, of M9's widest
-set width [expr {round(2.0 * $micron)}]
-set ex0 [expr {$mx1 + $space}]
-set ex1 [expr {$ex0 + $width}]
-if {$ex1 > $west} {
-  error "pdn_margin_feed.tcl: no room for a VDD strap on M9 between the mesh strap and the slices"
-}
-margin_strap $ex0 $ex1 [expr {$my0 + $space}] $my1 east
-
-# West of the core edge's ground strap, of mesh width, from the die's edge
-set edge NULL
-foreach shape [margin_shapes $block $m9] {
-  lassign $shape net a b c d
-  if {$c < $mx0 && ($edge eq "NULL" || $a < [lindex $edge 1])} {
-    set edge $shape
-  }
-}
-if {$edge eq "NULL"} {
-  error "pdn_margin_feed.tcl: no M9 shape west of the mesh strap"
-}
-set wx1 [expr {[lindex $edge 1] - $space}]
-set wx0 [expr {$wx1 - ($mx1 - $mx0)}]
-if {$wx0 < [[$block getDieArea] xMin]} {
-  error "pdn_margin_feed.tcl: no room for a VDD strap on M9 west of [lindex $edge 0] at x = [expr {[lindex $edge 1] / double($micron)}]"
-}
-margin_strap $wx0 $wx1 $my0 $my1 west
