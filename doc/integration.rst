@@ -59,7 +59,10 @@ power figures that involve the banks are estimates.
 
 The top has 578 signal pins, placed by interface on three edges as listed
 below. North and south pins are on M5 and west pins on M4, eight tracks
-apart. The supply pins ``VDD``, ``VDDS`` and ``VSS`` are on M9.
+apart. The supply pins ``VDD``, ``VDDS`` and ``VSS`` are on M9. A ``VDD``
+strap on M9 runs 0.4 um from the west edge over the die's whole height, with
+M8 straps joined under it as close to the edge: the chip keeps its own M8 and
+M9 at least 1 um from the west edge.
 
 =====  ==========================================================================  =====
 Edge   Pins, in order from west or south                                           Count

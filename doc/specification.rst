@@ -544,7 +544,12 @@ The slice grid uses M1 and M2 rails and M5 and M6 straps that leave at least
 85% of the M5 and M6 tracks for signals. Its supply pins are on M6. The top's
 M8 and M9 mesh carries ``VDD``, ``VDDS`` and ``VSS`` across the die. ``VDDS``
 and ``VSS`` reach the slice pins through M7 straps, and ``VDD`` and ``VSS``
-reach the top's own rows on M1, M2, M5 and M6.
+reach the top's own rows on M1, M2, M5 and M6. The top's own cells in the
+margins, the channels and the band draw ``VDD`` from the band's bumps, so
+``VDD`` gets more M9 than the mesh where that path is longest: straps of
+M9's widest (2 um) over the gaps between the slices' pairs, and in the west
+margin two straps beside the mesh's (2 um wide beside each slice row, and
+1.6 um wide 0.4 um from the die's west edge, into the band).
 
 Bumps stand on a 50 um grid at x = 35 + 50i (i = 0 to 11) and y = 32 + 50j
 (j = 0 to 6). The slice pitch of 152 um holds three bump columns, and every
