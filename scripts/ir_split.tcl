@@ -3,11 +3,12 @@
 # ============================================================================
 
 # Usage: RNS_SLICE_ODB, RNS_TOP_ODB, RNS_SLICE_VIEW (typical Liberty of the
-# slice), RNS_OUT and either RNS_SAIF (the workload window's activity) or
-# RNS_ACTIVITY (one toggle rate for every pin) set, then openroad -exit
+# slice), RNS_OUT and either RNS_SAIF (the activity that the analysis takes)
+# or RNS_ACTIVITY (one toggle rate for every pin) set, then openroad -exit
 # scripts/ir_split.tcl. RNS_SLICE_SPEF and RNS_TOP_SPEF are read when given,
 # RNS_BUMPS (lines: net x y, in um) replaces the specification's plan, and
-# RNS_RUN_SAIF (the whole bench run's activity) adds its power figures.
+# RNS_RUN_SAIF (a second activity file, named by RNS_RUN_LABEL) adds its
+# power figures for comparison.
 
 set script  [file normalize [info script]]
 set root    [file dirname [file dirname $script]]
@@ -56,6 +57,7 @@ set threads     [setting RNS_THREADS 3]
 # Activity of the workload window, or one toggle rate given instead
 set saif        [optional RNS_SAIF]
 set run_saif    [optional RNS_RUN_SAIF]
+set run_label   [setting RNS_RUN_LABEL "second file"]
 set activity    [optional RNS_ACTIVITY]
 set scope       [setting RNS_SCOPE rns_tb/dut]
 set copies      [setting RNS_SLICE_COPIES 8]
@@ -258,7 +260,7 @@ proc slice_power {} {
 # Fed at its own M6 supply pins, which the analysis takes as sources when no
 # source file is given
 proc run_slice {} {
-  global slice_odb slice_sdc out supply saif run_saif scope copies min_pct
+  global slice_odb slice_sdc out supply saif run_saif run_label scope copies min_pct
   read_typical {}
   read_db $slice_odb
   prepare_power $slice_sdc RNS_SLICE_SPEF
@@ -291,13 +293,13 @@ proc run_slice {} {
     }
   }
 
-  # Each copy over the whole bench run, to compare with sign-off's power
+  # Each copy on the second activity file, for comparison
   if {$run_saif ne ""} {
     foreach name $names {
       set share [annotated [load_activity $run_saif $scope/$name $pins]]
       set power [slice_power]
       puts $result [list run_$name $power $share]
-      puts [format "slice %s, whole run: %.2f mW, %.1f%% annotated, %d s" $name [expr {$power * 1e3}] $share [elapsed]]
+      puts [format "slice %s, %s: %.2f mW, %.1f%% annotated, %d s" $name $run_label [expr {$power * 1e3}] $share [elapsed]]
     }
   }
 
@@ -405,7 +407,7 @@ proc touches {boxes x0 y0 x1 y1} {
 }
 
 proc run_top {} {
-  global top_odb top_sdc slice_view out supply pad saif run_saif scope min_pct setrc
+  global top_odb top_sdc slice_view out supply pad saif run_saif run_label scope min_pct setrc
   read_typical [list $slice_view]
   read_db $top_odb
   prepare_power $top_sdc RNS_TOP_SPEF
@@ -440,16 +442,16 @@ proc run_top {} {
     fail "top: no rns_slice instance"
   }
 
-  # The top's own cells over the whole bench run, to compare with sign-off
+  # The top's own cells on the second activity file, for comparison
   if {$run_saif ne ""} {
     set share [annotated [load_activity $run_saif $scope $pins]]
     set own [expr {[lindex [sta::design_power [sta::cmd_scene]] 3]
                    - [tcl::mathop::+ 0.0 {*}[lmap inst $slices {instance_power [$inst getName]}]]}]
     puts $result [list run_power $own $share]
-    puts [format "top, whole run: %.2f mW of its own, %.1f%% annotated, %d s" [expr {$own * 1e3}] $share [elapsed]]
+    puts [format "top, %s: %.2f mW of its own, %.1f%% annotated, %d s" $run_label [expr {$own * 1e3}] $share [elapsed]]
   }
 
-  # The top's own cells in the workload window
+  # The top's own cells on the analysis's activity
   set origins [load_activity $saif $scope $pins]
   set share [annotated $origins]
   if {$saif ne "" && $share < $min_pct} {
@@ -655,7 +657,7 @@ set names [lsort -dictionary [lmap key [dict keys $slice] {
   expr {[regexp {^(u_slice[0-9]+|all)$} $key] ? $key : [continue]}}]]
 puts ""
 puts "Power at the workload, and the current that each copy draws at its supply pins"
-puts [format "%-9s %9s %11s %10s %14s" copy power_mW current_mA annotated whole_run_mW]
+puts [format "%-9s %9s %11s %10s %14s" copy power_mW current_mA annotated [string map {{ } _} $run_label]_mW]
 foreach name $names {
   lassign [dict get $slice $name] power share
   set run "-"
@@ -713,10 +715,11 @@ puts [format "Run time: slice %d s, top %d s" [dict get $seconds slice] [dict ge
 puts ""
 puts "Differences to sign-off's power and IR checks:"
 foreach line {
-  "- Activity. This split reads the workload window of one bench run on both final netlists with the kit's"
-  "  cell models. Sign-off counts its own activity over the whole bench run, bring-up and tree loading"
-  "  included, with the slices as RTL under the top's netlist, and the top as RTL over the slice netlists."
-  "  The whole-run column shows how much of the power difference the window accounts for."
+  "- Activity. Both count the whole bench run of the workload, bring-up and tree loading included: the"
+  "  window over which sign-off's power check counts. This split runs both final netlists with the kit's"
+  "  cell models; sign-off runs the slices as RTL under the top's netlist, and the top as RTL over the"
+  "  slice netlists. The second column gives the power in the bench's workload window alone (the hot-node"
+  "  phase), where the load path is idle and the reply path busier."
   "- Slice copies. Sign-off puts one slice figure on every copy. Here each copy carries its own figure,"
   "  and the slice grid is analysed with the hottest copy's activity."
   "- Sources. Both follow the bump plan of the specification, section 9.2. Sign-off feeds each bump at"
@@ -739,9 +742,12 @@ foreach line {
   puts $line
 }
 
-if {$violated} {
-  puts "IR SPLIT VIOLATED: $violated of 3 rails over the limit"
+# A level over its share of the specification's budget fails the split as a
+# rail over the total does
+set shares_over [expr {($slice_share > $slice_pct) + ($top_share > $top_pct)}]
+if {$violated || $shares_over} {
+  puts "IR SPLIT VIOLATED: $violated of 3 rails over the limit, $shares_over of 2 level shares over"
   exit 1
 }
-puts "IR SPLIT DONE: 3 rails MET"
+puts "IR SPLIT DONE: 3 rails MET, both level shares met"
 exit 0

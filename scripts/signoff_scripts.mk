@@ -73,8 +73,11 @@ view-timing-fault:
 	$(call scripts_must_fail,tclsh scripts/view_compare.tcl $(FLAT_DIR) $(VIEW_DIR)/optimistic $(VIEW_TOLERANCE),$(VIEW_DIR)/optimistic/result.txt,VIEW COMPARE VIOLATED: .* optimistic)
 
 # ---------------------------------------------------------------- IR split
-# Power comes from the hot-node workload's activity on the final netlists.
-# IR_ACTIVITY, one toggle rate for every pin, replaces it only when given.
+# Power comes from the workload run's activity on the final netlists, over
+# the whole bench run: the window over which sign-off's power check counts
+# (it gives the run no start or end). The bench's workload window alone is
+# printed beside it. IR_ACTIVITY, one toggle rate for every pin, replaces it
+# only when given.
 IR_SLICE_ODB  ?= $(SLICE_FINAL)/6_final.odb
 IR_TOP_ODB    ?= $(TOP_FINAL)/6_final.odb
 IR_SLICE_SPEF ?= $(SLICE_FINAL)/6_final.spef
@@ -85,7 +88,7 @@ IR_SAIF       ?= $(IR_DIR)/workload.saif
 IR_RUN_SAIF   ?= $(IR_DIR)/run.saif
 IR_ACTIVITY   ?=
 
-ir_activity = $(if $(IR_ACTIVITY),RNS_ACTIVITY=$(IR_ACTIVITY),RNS_SAIF=$(IR_SAIF))
+ir_activity = $(if $(IR_ACTIVITY),RNS_ACTIVITY=$(IR_ACTIVITY),RNS_SAIF=$(IR_RUN_SAIF))
 ir_split = RNS_TOP_ODB=$(IR_TOP_ODB) RNS_TOP_SPEF=$(IR_TOP_SPEF) RNS_SLICE_VIEW=$(IR_SLICE_VIEW) \
   RNS_THREADS=3 $(1) $(OPENROAD_RUN) scripts/ir_split.tcl
 
@@ -101,7 +104,7 @@ $(IR_SAIF): $(TOP_FINAL)/6_final.v $(SLICE_FINAL)/6_final.v tb/rns_tb.sv model/r
 
 ir-split: $(if $(IR_ACTIVITY),,workload-activity)
 	mkdir -p $(IR_DIR)
-	$(call ir_split,$(ir_activity) $(if $(IR_ACTIVITY),,RNS_RUN_SAIF=$(IR_RUN_SAIF)) \
+	$(call ir_split,$(ir_activity) $(if $(IR_ACTIVITY),,RNS_RUN_SAIF=$(IR_SAIF) RNS_RUN_LABEL="workload window") \
 	  RNS_SLICE_ODB=$(IR_SLICE_ODB) RNS_SLICE_SPEF=$(IR_SLICE_SPEF) \
 	  RNS_OUT=$(IR_DIR)) > $(IR_DIR)/summary.txt 2>&1; status=$$?; cat $(IR_DIR)/summary.txt; exit $$status
 
@@ -117,9 +120,9 @@ ir-split-fault: $(IR_DIR)/bumps.txt workload-activity
 	grep -v '^VDD ' $(IR_DIR)/bumps.txt > $(IR_DIR)/no_vdd_bump/bumps.txt
 	$(call scripts_must_fail,$(call ir_split,$(ir_activity) RNS_SLICE_ODB=$(IR_SLICE_ODB) RNS_SLICE_SPEF=$(IR_SLICE_SPEF) \
 	  RNS_BUMPS=$(IR_DIR)/no_vdd_bump/bumps.txt RNS_OUT=$(IR_DIR)/no_vdd_bump),$(IR_DIR)/no_vdd_bump/result.txt,no bump feeds VDD$$)
-	sed 's/^(INSTANCE rns_tb$$/(INSTANCE rns_bench/' $(IR_SAIF) > $(IR_DIR)/wrong_scope/workload.saif
-	$(call scripts_must_fail,$(call ir_split,RNS_SAIF=$(IR_DIR)/wrong_scope/workload.saif RNS_SLICE_ODB=$(IR_SLICE_ODB) \
-	  RNS_SLICE_SPEF=$(IR_SLICE_SPEF) RNS_OUT=$(IR_DIR)/wrong_scope),$(IR_DIR)/wrong_scope/result.txt,pins annotated from .*wrong_scope/workload.saif)
+	sed 's/^(INSTANCE rns_tb$$/(INSTANCE rns_bench/' $(IR_RUN_SAIF) > $(IR_DIR)/wrong_scope/run.saif
+	$(call scripts_must_fail,$(call ir_split,RNS_SAIF=$(IR_DIR)/wrong_scope/run.saif RNS_SLICE_ODB=$(IR_SLICE_ODB) \
+	  RNS_SLICE_SPEF=$(IR_SLICE_SPEF) RNS_OUT=$(IR_DIR)/wrong_scope),$(IR_DIR)/wrong_scope/result.txt,pins annotated from .*wrong_scope/run.saif)
 
 # The plan is written before the analysis, so it stands whatever ir-split finds
 $(IR_DIR)/bumps.txt:
