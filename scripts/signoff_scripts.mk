@@ -161,3 +161,13 @@ targets-fault:
 	  $(OPENROAD_RUN) tests/cases/slvt_swap.tcl
 	$(call scripts_must_fail,$(call targets_slice,RNS_ODB=$(TARGETS_DIR)/all_slvt/rns_slice.odb \
 	  RNS_REPORT=$(TARGETS_DIR)/all_slvt/rns_slice.txt),$(TARGETS_DIR)/all_slvt/result.txt,TARGETS VIOLATED: SLVT count)
+
+# ---------------------------------------------------------------- drop maps
+# Pictures of sign-off's static drop on the top's rails (scripts/ir_map.py),
+# each against the top's share of the specification's budget at 1x (1.8%)
+.PHONY: ir-maps
+IR_MAP_SOURCE ?= $(BUILD)/signoff/rns_top/ir
+ir-maps:
+	mkdir -p $(IR_DIR)
+	python3 scripts/ir_map.py $(IR_MAP_SOURCE)/VDD.voltage.csv $(IR_DIR)/signoff_VDD.png --supply 0.7 --limit-pct 1.8 --bin 2
+	python3 scripts/ir_map.py $(IR_MAP_SOURCE)/VSS.voltage.csv $(IR_DIR)/signoff_VSS.png --supply 0.7 --limit-pct 1.8 --bin 2 --ground
