@@ -145,8 +145,9 @@ table below gives each result.
      - all rails met at 1.25 times the workload: ``VDD`` 1.899% (top cells),
        ``VDDS`` 1.886% (slice 0.287%, top pins 1.599%), ``VSS`` 1.971%
        (slice 0.569%, top pins 1.402%); at the workload itself its ``VDD``
-       reads 1.52% where sign-off reads 1.83%, because its 16 um pads hold
-       more grid nodes at the supply than sign-off's five points a bump
+       reads 1.52% where sign-off reads 1.83%, which this record put on the
+       16 um pads; measured later (record ``c2_closure.rst``), the cause is
+       the activity's window, not the pads
    * - ``check-upf``, ``check-upf-fault``
      - 2 s each
      - failed: the check used Python's tkinter, which the system Python of
