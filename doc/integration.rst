@@ -13,8 +13,9 @@ reply merge, the 2,288 slice output clamps, the configuration ring and the
 power sequencer on the always-on rail, and the slices sit on a switched rail.
 The function and floorplan are given in the Remote Node Server Specification,
 and the ports, registers and sequences in the Remote Node Server Interface
-Specification. Both levels pass sign-off in full, the slice in run S12 and
-the top in run T19. The top is timed in the modes ``func``, ``func_off``
+Specification. Both levels pass sign-off in full on the layouts handed
+off, from run C2 (the slice as in S12 and C1, the top rebuilt with the west
+margin's new ``VDD`` straps). The top is timed in the modes ``func``, ``func_off``
 (slices clamped and off) and ``shift``, and the slice in ``func`` and
 ``shift``.
 
@@ -144,21 +145,21 @@ arcs, as to any other cell. Clock latency is published as a minimum and a
 maximum clock tree path at ``core_clk``, and the top balances its
 ``core_clk`` registers to the slice clock-pin arrival plus the middle of the
 two (Remote Node Server Specification, section 8). The rise values are given
-below, for the slice from S12's layout and for the top from T19's.
+below from the views of run C2 (the slice's equal S12's).
 
 ======  =============  =============  =============  =============
 Corner  Slice minimum  Slice maximum  Top minimum    Top maximum
 ======  =============  =============  =============  =============
-SS      299.7 ps       419.4 ps       339.8 ps       385.2 ps
-TT      231.3 ps       345.4 ps       250.5 ps       296.7 ps
-FF      192.7 ps       303.0 ps       198.9 ps       248.9 ps
+SS      299.7 ps       419.4 ps       345.9 ps       377.0 ps
+TT      231.3 ps       345.4 ps       256.5 ps       292.4 ps
+FF      192.7 ps       303.0 ps       204.4 ps       245.2 ps
 ======  =============  =============  =============  =============
 
 3.2 Accuracy
 ------------
 
-The views were compared with flat timing of both levels, measured on T19's
-layout with the slice views written again. For each slice copy the worst
+The views were compared with flat timing of both levels, measured on C2's
+layout (``make view-timing``). For each slice copy the worst
 register path into and out of the copy was taken in the three modes at SS, TT
 and FF. A row is optimistic when the view-based slack exceeds the flat slack.
 The results are given below.
@@ -167,12 +168,12 @@ The results are given below.
 Item                               Result
 =================================  ===================================================================
 Rows compared                      240
-Rows optimistic by more than 5 ps  12 (148 with the earlier views)
-Worst optimism, hold               +18.7 ps, into ``u_slice3`` on a slice-to-slice scan hop with
-                                   244 ps slack
+Rows optimistic by more than 5 ps  19 (148 with the earlier views, on T19)
+Worst optimism, hold               +18.4 ps, into ``u_slice7`` on a slice-to-slice scan hop with
+                                   292 ps slack
 Worst optimism, setup              +10.1 ps, out of ``u_slice7`` into a top capture register
 Worst optimism, earlier views      +72.2 ps
-Setup into a slice                 within 2.0 ps of flat timing
+Setup into a slice                 within 2.3 ps of flat timing
 =================================  ===================================================================
 
 The 12 rows are three paths, each with more than 100 ps of slack. A Liberty
@@ -246,19 +247,19 @@ its net. The project's IR split holds the grid nodes under a 16 um pad.
 -----------
 
 Sign-off's static IR drop at the hot-node workload is given below per level
-and rail, the top's with the bump plan above (run C1, the clean rebuild; T19's
-layout gives 1.75%, 1.35% and 1.18%).
+and rail, the top's with the bump plan above (run C2; before the west
+margin's new ``VDD`` straps, C1 read ``VDD`` at 1.83%).
 The limits are the specification's shares of the 3% limit at 1.25 times the
 workload (Remote Node Server Specification, section 9.3).
 
 =====  ========  =====  =====  ===
 Level  Rail      Drop   Limit  Run
 =====  ========  =====  =====  ===
-top    ``VDD``   1.83%  1.8%   C1
-top    ``VDDS``  1.35%  1.8%   C1
-top    ``VSS``   1.18%  1.8%   C1
-slice  ``VDD``   0.26%  0.6%   S12
-slice  ``VSS``   0.45%  0.6%   S12
+top    ``VDD``   1.55%  1.8%   C2
+top    ``VDDS``  1.35%  1.8%   C2
+top    ``VSS``   1.18%  1.8%   C2
+slice  ``VDD``   0.26%  0.6%   C2
+slice  ``VSS``   0.45%  0.6%   C2
 =====  ========  =====  =====  ===
 
 The project's IR split, which adds the two levels' drops along each path at
@@ -293,7 +294,7 @@ has no isolation cell. No UPF tool has read it, since none is installed.
 ``make check-upf`` reads it as Tcl, looks each name up in the top's final
 netlists written again from the database, and holds its isolation instances
 to the 2,288 clamps that the clamp check finds. ``make handoff`` runs the same
-check on the delivered netlists and passed on T19's. ``make check-upf-fault``
+check on the delivered netlists and passed on C2's. ``make check-upf-fault``
 misspells the ``rep_single`` clamp and fails with 24 errors, as it must.
 
 6 Resets
@@ -352,8 +353,8 @@ nine chains. Chain k of 0 to 7 enters at ``scan_in[k]``, passes chain k of
 ``u_slice0`` to ``u_slice7`` with a clamp after each slice, and ends on top
 flops at ``scan_out[k]``. Chain 8 holds the ``ring_clk`` flops. The scan flop
 has only a QN output, so a chain of odd length inverts the shifted data. The
-chains of T19 are given below, with the lengths that its scan shift
-simulation measured (63,876 flops in all).
+chains of C2 (the same as T19's) are given below, with the lengths that its
+scan shift simulation measured (63,876 flops in all).
 
 =========  ============  ===============  =============  ========
 Chains     Clock         Top plus slices  Flops a chain  Inverted
@@ -380,29 +381,27 @@ data flop without reset.
 
 The following items are open or limit the hand-off:
 
-* The slice views remain optimistic by up to 18.7 ps on hold and 10.1 ps on
-  setup against flat timing, for the reasons given in section 3.2.
-* The clean rebuild of the top on the new views with the 5 ps margin (run
-  C1) passes every sign-off check but ``ir``: its ``VDD`` drop is 1.83%
-  against 1.8% with the bump plan of section 4.2. Flat timing meets every
-  item there (setup +15.2 ps, hold +3.9 ps), and the view comparison on its
-  layout gives 19 rows optimistic by more than 5 ps, worst +18.4 ps.
+* The slice views remain optimistic by up to 18.4 ps on hold and 10.1 ps on
+  setup against flat timing (run C2), for the reasons given in section 3.2.
+  The block is not signed off on this item, and release 1.0 is not made.
+  Flat timing of both levels meets every item (setup +15.2 ps, hold
+  +3.9 ps, C2).
 * The top's Liberty views are made as the slice's are, with every setup and
   hold constraint timed again with the top's derates over the input slew
   (at SS on T19's layout the hold constraint of ``req0_valid`` rises from
   571.8 ps to 617.0 ps at zero slew). Their accuracy has no flat reference at
   this level and was not measured.
-* The top's ``VDD`` drop at sign-off is 1.83% against 1.8% with the bump
-  plan (C1). The six ``VDD`` bumps stand in the north band, and the worst
-  node is a clock buffer in the west margin, about 145 um south of them.
-  The top's grid must change at its floorplan stage.
+* The top's ``VDD`` drop at sign-off is 1.55% against 1.8% (C2). The six
+  ``VDD`` bumps stand in the north band, and the worst node is a clock
+  buffer in the west margin, about 145 um south of them; the margin's two
+  extra M9 straps brought it down from 1.83% (C1).
 * After the flow's merge the top's GDS holds the shapes of each cell shared
   with the slice layout twice. The file is larger but the geometry is
-  unchanged, and sign-off DRC and LVS passed on T19.
+  unchanged, and sign-off DRC and LVS passed on it (C2).
 * Each level has one SPEF for all corners, since the kit's extraction rules
   hold a single model.
 * No UPF tool has read the UPF. Only its names are checked (section 5).
 * The cell count is above the specification's plan. Routed, a slice has
-  32,299 cells (S12) and the top 33,570 (T19), 291,962 in all against the
-  planned 208,000. Hold buffers account for 6,006 cells per slice and 5,003
+  32,299 cells and the top 33,756 (C2), 292,148 in all against the
+  planned 208,000. Hold buffers account for 6,006 cells per slice and 5,127
   in the top, most of them on direct scan hops.

@@ -643,7 +643,9 @@ SLVT                             at most 25% of the cells at each level
 
 The plan's cell counts were set before the flow's insertions were known. The
 measured counts below are those of ``make cell-kinds`` in the clean rebuild
-of both levels (run C1), whose slice netlist is identical to run S12's.
+of both levels (run C1), whose slice netlist is identical to run S12's; run
+C2, the top rebuilt with the west margin's new ``VDD`` straps, gives the same
+counts.
 Logic after synthesis includes the buffers that synthesis leaves and the
 floorplan removes (1,787 in the slice, 1,202 in the top).
 
