@@ -385,3 +385,25 @@ banks.
      - clean (422 windows); 0 router violations; SIGNOFF FAIL on ``ir`` only (``VDD`` 1.83% against 1.8%); flat timing met
      - 5,091
      - ``c1_closure.rst``
+   * - C2 slice
+     - rns_slice
+     - C1's clean clone at 5cb8a53 (``make signoff``; every slice stage reused)
+     - GDS; full sign-off
+     - +3.7 (sign-off)
+     - 0 (sign-off)
+     - +3.9 (sign-off)
+     - 0
+     - clean (40 windows); 0 router violations; SIGNOFF PASS; every figure as C1
+     - 5,095
+     - ``c2_closure.rst``
+   * - C2 top
+     - rns_top
+     - C1's clean clone at 5cb8a53 (west margin's VDD straps on M9), rebuilt from the floorplan (``make signoff``); sign-off again at 23d603c (stale pending row removed)
+     - GDS; full sign-off, twice
+     - +13.7 (sign-off)
+     - 0 (sign-off)
+     - +9.6 (sign-off)
+     - 0
+     - clean (422 windows); 0 router violations; IR ``VDD`` 1.55%; SIGNOFF FAIL inside ``make signoff`` on the stale pending row alone, then SIGNOFF PASS (29 checks) run again; flat timing met
+     - 5,091
+     - ``c2_closure.rst``

@@ -16,72 +16,79 @@ The design is built in ASAP7 with OpenROAD-flow-scripts as eight hardened
 0.63 V, 100 C. The specification is [doc/specification.rst](doc/specification.rst),
 the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-<img src="runs/rns_top_t19_route.png" width="480" alt="routed top">
+<img src="runs/rns_top_c2_route.png" width="480" alt="routed top">
 
-*The routed top (run T19) with the eight slices merged, metal layers only:
-two rows of four slices, the 12 um channels between them and the north
-band with the reply merge, the ring and the sequencer.*
+*The routed top of run C2 with the eight slices merged, metal layers only
+(`flow/scripts/gds_image.py`): two rows of four slices, the 12 um channels
+between them and the north band with the reply merge, the ring and the
+sequencer.*
 
 ## Status
 
-The design is not signed off yet. The run of record, one `make signoff` from
-a clean checkout that rebuilds both levels (run C1), has signed off the slice
-and rebuilt the top, whose sign-off misses the `VDD` IR limit by 0.03
-points with the specification's bump plan, and one own check stays open (the
-slice views against flat timing).
+Both levels pass sign-off in the run of record, C2, with one own check
+open. The design is not signed off on that check (the slice timing views
+against flat timing, `view_timing` in `signoff/pending`, after three
+attempts), and release 1.0 is not made.
 
-- Slice `rns_slice`: **SIGNOFF PASS**, 28 checks, none pending, in the clean
-  rebuild of commit 27a3080 (a fresh clone with an empty `build/`; the
-  rebuilt netlist is identical to run S12's, and every sign-off figure
-  equals S12's). The die-area goal of 19,600 um2 passes. The lock check is
-  not applicable in a clone outside the project's folder; `signoff lock`
-  passes in the project at the same commit.
-- Top `rns_top`: **SIGNOFF PASS**, 29 checks, none pending, in run T19
-  (T15's routed top with its last stage run again, `--record`; record
-  [runs/t16_t19_top.rst](runs/t16_t19_top.rst), excerpt
-  [runs/rns_top_signoff_t19.txt](runs/rns_top_signoff_t19.txt)). T19 was
-  built on the earlier slice views with 60 and 70 ps of extra setup
-  uncertainty on the slices' checks. The clean rebuild of the top (run C1,
-  on the new views with 5 ps) ran its flow to GDS in 11,656 s and meets flat
-  timing in every mode and corner (+15.2 ps setup, +3.9 ps hold). Its
-  sign-off, the first with the specification's bump plan, finds `VDD` at
-  1.83% against 1.8% (12.8 mV in the west margin, far from the band's six
-  `VDD` bumps); the item stands in `signoff/pending` and needs a change of
-  the top's grid at its floorplan stage. Every other check of the top
-  passes: setup +13.7 ps at SS (T19 +26.7), +190.4 ps at TT and +282.4 ps
-  at FF; hold +12.3 ps at SS and +9.6 ps at FF; port skew 18.0 ps at SS
-  (T19 39.0); LVS, routing and DRC on the tool's 422 windows clean; the
-  die-area goal met; power 154.4 mW.
-- The slice timing views now carry the slice's OCV and the input slew
-  (runs V1 to V3, [runs/v1_v3_slice_views.rst](runs/v1_v3_slice_views.rst)).
-  On T19's layout, top timing on the views agrees with flat timing within
-  2.0 ps on every setup path into a slice; 12 of 240 rows, each with more
-  than 100 ps of slack, are optimistic by more than 5 ps (worst +18.7 ps).
-  With the earlier views 148 rows were, by up to 72.2 ps. On C1's layout 19
-  rows are, worst +18.4 ps, with setup into the slices within 2.3 ps. The
-  check stands in `signoff/pending` after three attempts.
+C2 is one `make signoff` in the clean clone of run C1 (a fresh clone with
+an empty `build/`, commit 27a3080), brought to commit 5cb8a53, whose only
+change to the flow is two more `VDD` straps on M9 in the top's west margin
+at the floorplan stage. Every slice stage was reused; the top was rebuilt
+from its floorplan to GDS and signed off in full. Record:
+[runs/c2_closure.rst](runs/c2_closure.rst).
+
+- Slice `rns_slice`: **SIGNOFF PASS**, 28 checks, none pending (C2; every
+  figure as in C1 and S12): setup +3.7 ps at SS, hold +3.9 ps at FF, IR
+  `VDD` 0.26% and `VSS` 0.45%, DRC, LVS and routing clean, die area
+  19,600 um2 (goal met). Excerpt:
+  [runs/rns_slice_signoff_c2.txt](runs/rns_slice_signoff_c2.txt).
+- Top `rns_top`: **SIGNOFF PASS**, 29 checks, none pending, on C2's layout
+  (run again at 23d603c, 3,530 s, after `make signoff`'s own top sign-off
+  had failed only on the stale pending row, below). Setup +13.7 ps at SS,
+  +190.4 ps at TT, +282.4 ps at FF, TNS 0 in every mode; hold +12.3,
+  +12.5 and +9.6 ps; port skew 18.0, 23.7 and 27.7 ps; IR `VDD` 1.55%
+  (C1: 1.83%, over 1.8%), `VDDS` 1.35%, `VSS` 1.18%; DRC clean on the
+  tool's 422 windows, LVS and routing clean; die area 210,800 um2 (goal
+  met); power 154.4 mW. Excerpt:
+  [runs/rns_top_signoff_c2.txt](runs/rns_top_signoff_c2.txt). Sign-off's
+  lock check is not applicable in the clone, which lies outside the
+  project's folder; `signoff lock` passes in the project.
+- `make signoff` itself ended in MAKE SIGNOFF FAIL
+  ([runs/c2_make_signoff_summary.txt](runs/c2_make_signoff_summary.txt)):
+  its top sign-off failed on the pending row of the `VDD` drop, which the
+  new grid had made stale ("nothing fails under the pending row"), and the
+  view check failed as pending. Every other script passed, the IR split
+  included. The row was removed during the run (23d603c) and the top's
+  sign-off was run again in full on the same layout (above).
+- The slice timing views carry the slice's OCV and the input slew (runs V1
+  to V3, [runs/v1_v3_slice_views.rst](runs/v1_v3_slice_views.rst)). On C2's
+  layout top timing on the views agrees with flat timing within 2.3 ps on
+  every setup path into a slice; 19 of 240 rows, each with more than 100 ps
+  of slack, are optimistic by more than 5 ps (worst +18.4 ps, hold). A
+  Liberty arc holds one delay for setup and hold.
 
 `make signoff` is the run of record. It fails unless both levels give
 SIGNOFF PASS and every own script passes, and it writes one summary with
-each step's wall time. The steps of C1, at 8 threads for the flow and beside
-each other where the table says so, are given below.
+each step's wall time. C2's steps, at 8 flow threads and beside each other
+where the table says so:
 
 | Step | Wall time | Beside | Result |
 |---|---|---|---|
-| slice flow, synthesis to GDS (`make -C flow slice-eco`, run alone first, at commit 72901bc) | 2,906 s | | pass, 26 Vt swaps as in S12 |
-| `make signoff` at 27a3080: slice stages reused, slice views in three sessions | 510 s | | pass |
-| slice sign-off, `-j 4` | 968 s | top flow | SIGNOFF PASS, 28 checks |
-| top synthesis to placement | 6 minutes | slice sign-off | pass |
-| top clock tree | 8 minutes | slice sign-off | pass |
-| top global route and repair, detailed route | 123 minutes | | 0 overflow, 2 router violations |
-| top finish, route ECO, Vt-swap passes, GDS, views | 58 minutes | | route fix to 0 violations; 13, 4 and 0 swaps; flow setup WNS 0 |
-| top flow in all | 11,656 s | | pass |
-| top sign-off, `-j 6` | 2,717 s | own scripts | SIGNOFF FAIL on `ir` alone (`VDD` 1.83% against 1.8%), 28 checks passed ([runs/rns_top_signoff_c1.txt](runs/rns_top_signoff_c1.txt)) |
-| own scripts, three chains | 1,952 s for the longest (IR split), to 00:19 | top sign-off | all pass but the view check (open) and the UPF check (fixed after, see [runs/c1_closure.rst](runs/c1_closure.rst)); MAKE SIGNOFF FAIL ([runs/c1_make_signoff_summary.txt](runs/c1_make_signoff_summary.txt)) |
+| slice flow (every stage reused), slice views in three sessions | 499 s | | pass |
+| slice sign-off, `-j 4` | 960 s | top flow | SIGNOFF PASS, 28 checks |
+| top synthesis, floorplan with the new straps, placement | 5 minutes | slice sign-off | pass |
+| top clock tree | 7.5 minutes | | pass |
+| top global route and repair | 86 minutes | | 0 overflow |
+| top detailed route | 22 minutes | | 2 router violations |
+| top finish, route ECO and route fix, Vt-swap passes, GDS, views | 57 minutes | | 0 violations; 13, 4 and 0 swaps; flow setup WNS 0 |
+| top flow in all | 10,664 s | | pass |
+| top sign-off, `-j 6` | 2,968 s | own scripts | SIGNOFF FAIL on the stale pending row alone (`VDD` 1.55% passes) |
+| own scripts, four chains | 2,617 s for the longest (IR split and its faults) | top sign-off | all pass but the view check (pending) |
+| top sign-off again, `-j 5`, pending row removed | 3,530 s | | SIGNOFF PASS, 29 checks ([runs/rns_top_signoff_c2.txt](runs/rns_top_signoff_c2.txt)) |
 
-From the slice's synthesis to the last script, C1 took about 5 hours 10
-minutes (`make signoff` itself 4 hours 22 minutes, the slice flow having run
-first), so it fits a six-hour window on this 15-core machine with little to
+C2 took about 4 hours from its start (01:04) to its summary (05:02). A run
+from an empty `build/` adds the slice's flow (2,906 s in C1): about 5 hours
+in all, within a six-hour window on this 15-core machine with little to
 spare. A stopped run resumes from its saved stages: `make signoff` again
 reuses every flow stage whose inputs kept their content
 (`scripts/stage_stamps.py`) and runs the views, sign-off and scripts again.
@@ -121,53 +128,51 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 | Slice clock latency at SS | | 361 to 456 ps, mean 404 ps | `make targets-report`, S11 |
 | Top global route | no overflow | 0 in 8 minutes (T14: 0 in 9) | T15 |
 | Top hold after the tree | 0 | +5.0 ps with 1,082 buffers on 392 endpoints (flow, placement parasitics; T14 651 on 869) | T15 |
-| Top setup, hold at sign-off | 0 | met at every corner in every mode (setup +26.7 ps, hold +8.1 ps, TNS 0); T18 +11.6 and +8.1 ps; T15 +12.5 and +3.2 ps | sign-off, T19 final |
+| Top setup, hold at sign-off | 0 | met at every corner in every mode: setup +13.7 ps at SS (`func`), hold +9.6 ps at FF, TNS 0; T19 +26.7 and +8.1 ps | sign-off, C2 |
 | Top slew, capacitance at sign-off | Liberty and SDC limits | met at every corner, worst slew 291.5 ps at SS (`wire12018/A`), worst capacitance 15.9 fF at FF (T15: 11 pins over, worst 692.8 ps, after the route ECO had moved the north-row crossings off M7) | sign-off, T19 final |
-| Top IR drop at sign-off, own share | 1.8% per rail | with the specification's bump plan (40 `VDDS`, 38 `VSS`, 6 `VDD` bumps): `VDD` 1.75% (12.2 mV at `clkbuf_3_4_0_clkregion_west_net`), `VDDS` 1.35%, `VSS` 1.18%; with the earlier sources, whose plan differed, 1.66%, 1.31% and 1.37% | sign-off `--only ir` on T19 final ([runs/c1_closure.rst](runs/c1_closure.rst)) |
-| Top LVS, routing | clean | LVS pass; 0 router violations (T17: 1 and T15: 2, spacings to the undrawn routing obstructions at the slices' west outlines; the first Vt-swap pass now routes such nets again) | sign-off, T19 final |
-| Top DRC | clean | clean on 422 of 2,108 windows (the tool's sample); SIGNOFF PASS, 29 checks passed in the same run | sign-off, T19 final |
-| Top power at the workload | | 154.3 mW (T15: 154.2, T14: 158.6) | sign-off, T19 final |
-| Top SLVT share | at most 25% | 13.63% of cells, 12.03% of area (T18: 13.52%, 11.95%) | `make targets-report`, T19 |
-| Top clock balanced to slice latency (R7) | within 62 ps of the mean | port skew 39.0 ps at SS, 25.7 ps at TT, 29.8 ps at FF (T14: 74.6 ps at SS); clock pin slew 24.8 ps at TT; top registers 712.8 to 782.4 ps at SS (T14: 715.5 to 826.7 ps) | sign-off and `make targets-report`, T19 |
+| Top IR drop at sign-off, own share | 1.8% per rail | `VDD` 1.55% (10.8 mV at `clkbuf_3_4_0_clkregion_west_net`, west margin), `VDDS` 1.35%, `VSS` 1.18%, with the specification's bump plan (40 `VDDS`, 38 `VSS`, 6 `VDD` bumps); C1 read `VDD` 1.83% before the west margin's new straps ([runs/rns_top_c2_ir_vdd.png](runs/rns_top_c2_ir_vdd.png), [runs/rns_top_c1_ir_vdd.png](runs/rns_top_c1_ir_vdd.png)) | sign-off, C2 |
+| Top LVS, routing | clean | LVS pass (0 of 36,296 nets open); 0 router violations | sign-off, C2 |
+| Top DRC | clean | clean on 422 of 2,108 windows (the tool's sample) | sign-off, C2 |
+| Top power at the workload | | 154.4 mW (T19: 154.3) | sign-off, C2 |
+| Top SLVT share | at most 25% | 13.67% of cells, 12.06% of area | `make targets-report`, C2 |
+| Top clock balanced to slice latency (R7) | within 62 ps of the mean | port skew 18.0 ps at SS, 23.7 ps at TT, 27.7 ps at FF (T19: 39.0 ps at SS; T14: 74.6 ps) | sign-off, C2 |
 | Scan shift, slice | every chain | 8 of 8 chains, 7,422 flops | `make checks`, S11 |
-| Scan shift, nine top chains | every chain | C1: 9 of 9, 63,876 flops, 8,300 cycles on the clean final netlists (1,422 s); the planted `iso_n`-only clamp fails (1,524 s); T19 the same | `make check-scan-top`, C1 and T19 |
-| Slice outputs clamped | every one | 2,288 of 2,288 on C1's and T19's final netlists; the bypassed clamp fails (2,287 of 2,288) | `make check-clamps`, C1 ([runs/c1_release_checks.txt](runs/c1_release_checks.txt)) and T19 |
+| Scan shift, nine top chains | every chain | 9 of 9, 63,876 flops, 8,300 cycles on the final netlists (1,551 s); the planted `iso_n`-only clamp fails (1,614 s) | `make check-scan-top`, C2 |
+| Slice outputs clamped | every one | 2,288 of 2,288 on the final netlists; the bypassed clamp fails (2,287 of 2,288) | `make check-clamps`, C2 ([runs/c2_release_checks.txt](runs/c2_release_checks.txt)) |
 | Four-state, slice reset | control outputs known | pass on the routed slice | `make checks`, S11 |
-| Four-state, top power cycle | top outputs known, served after | pass on C1's and T19's final netlists with the routed slice netlist (7 reply beats correct); the open clamp fails | `make check-four-state`, C1 ([runs/c1_release_checks.txt](runs/c1_release_checks.txt)) and T19 |
-| Flat timing across both levels | met | C1 (the clean top, 5 ps margins): met in every mode and corner, setup +15.2 ps (SS, `u_load_route/head_q[8]` into `u_slice3`), hold +3.9 ps (FF); T19: setup +10.9 ps, hold +3.9 ps; the planted faults fail | `make flat-timing`, C1 and T19 |
-| Slice views against flat timing | views within 5 ps of flat timing, or pessimistic | C1: 19 of 240 rows optimistic by more than 5 ps, worst +18.4 ps hold (292 ps slack) and +10.1 ps setup (373 ps slack); setup into the slices within 2.3 ps. T19 with the views written again: 12 rows, +18.7 ps; with the earlier views 148 rows, +72.2 ps. The planted fault fails; open | `make view-timing`, C1 and T19 (V1) |
-| Die area | 19,600 um2 slice, 210,800 um2 top | slice 19,600 um2, goal passed in the clean slice sign-off; top 210,800 um2 by T19's sign-off figure, whose run came before the goal | sign-off, clean slice rebuild and T19 |
-| Cells by kind | 24,000 a slice and 16,000 in the top planned | slice 25,114 synthesized, 32,299 routed (6,006 hold buffers, 1,782 repair, 1,168 clock tree); top 21,139 and 33,570 (5,003 hold, 7,759 repair, 2,288 clamps); 291,962 in all | `make cell-kinds`, clean slice rebuild and T19 |
-| UPF names | every name in the final netlist, isolation instances equal to the clamps | pass, 2,288 isolation instances against 2,288 clamps; the misspelt clamp fails | `make check-upf`, T19 |
-| IR drop split by level | 3% per rail at 1.25 times the workload; slice 0.75%, top 2.25% | C1: `VDD` 1.899% (top cells), `VDDS` 1.886% (slice 0.287%, top pins 1.599%), `VSS` 1.971% (slice 0.569%, top pins 1.402%, top cells 1.332%), all met, with the workload's window activity on both final netlists; each copy 17.10 to 17.22 mW. Its `VDD` at the workload (1.52%) reads below sign-off's 1.83%, since its 16 um pads hold more grid nodes at the supply than sign-off's five points a bump. T19 the same within 0.07 points; at a 0.2 toggle rate T19 read `VDDS` 4.44%, `VSS` 4.20%; the three planted faults fail | `make ir-split`, C1 and T19 |
+| Four-state, top power cycle | top outputs known, served after | pass on the final netlists of both levels (7 reply beats correct); the open clamp fails | `make check-four-state`, C2 ([runs/c2_release_checks.txt](runs/c2_release_checks.txt)) |
+| Flat timing across both levels | met | met in every mode and corner (18 items): setup +15.2 ps (SS, `u_load_route/head_q[8]` into `u_slice3`), hold +3.9 ps (FF); T19: setup +10.9 ps; the planted faults fail | `make flat-timing`, C2 |
+| Slice views against flat timing | views within 5 ps of flat timing, or pessimistic | 19 of 240 rows optimistic by more than 5 ps, worst +18.4 ps hold (292 ps slack) and +10.1 ps setup (373 ps slack); setup into the slices within 2.3 ps. With the earlier views (T19) 148 rows, +72.2 ps. The planted fault fails; open after three attempts (`view_timing`) | `make view-timing`, C2 (views of V1) |
+| Die area | 19,600 um2 slice, 210,800 um2 top | 19,600 and 210,800 um2; both goals pass | sign-off, C2 |
+| Cells by kind | 24,000 a slice and 16,000 in the top planned | slice 25,114 synthesized, 32,299 routed (6,006 hold buffers, 1,782 repair, 1,168 clock tree); top 21,139 and 33,756 (5,127 hold, 7,815 repair, 2,288 clamps, 616 clock tree, 239 delay chains); 292,148 in all | `make cell-kinds`, C2 (as C1) |
+| UPF names | every name in the final netlist, isolation instances equal to the clamps | pass, 2,288 isolation instances against 2,288 clamps; the misspelt clamp fails | `make check-upf`, C2 |
+| IR drop split by level | 3% per rail at 1.25 times the workload; slice 0.75%, top 2.25% | `VDD` 1.938% (top cells, at sign-off's node), `VDDS` 1.922% (slice 0.301%, top pins 1.621%), `VSS` 1.999% (slice 0.568%, top pins 1.432%, top cells 1.436%): every rail and both shares met, with the whole bench run's activity on both final netlists, the window that sign-off's power check counts; each copy 17.39 to 17.44 mW. At 1x its `VDD` equals sign-off's 1.55%. On C1's layout it read 2.289% and failed the top's share, as sign-off failed; the three planted faults fail | `make ir-split`, C2 |
 
 ## Closed and open
 
 Closed: specification, interface and design review (findings R1 to R8, C1
 to C5 and L1 fixed), Murphi models, the RTL of both levels and its freeze,
 the self-checking testbench with coverage above 90%, constraints by mode,
-the slice flow to GDS with its tree balance and ECO stages and its sign-off
-(again in the clean rebuild), the top's scan stitching, grid by domain,
-clock tree balance, routing, route ECO and sign-off (T19), flat timing
-across both levels (T19), the IR split at the workload's activity (every
-rail and share met), the hand-off set (`make handoff`), the UPF name check,
-the cell counts by kind, and the project's own checks, each with its failing
-case.
+the slice flow to GDS with its tree balance and ECO stages and its sign-off,
+the top's scan stitching, grid by domain (the west margin's `VDD` straps
+in C2), clock tree balance, routing, route ECO and sign-off (C2), flat
+timing across both levels, the IR split at the workload run's activity
+(every rail and share met, and equal to sign-off at 1x), the hand-off set
+(`make handoff`, built from C2), the UPF name check, the cell counts by
+kind, and the project's own checks, each with its failing case.
 
 Open, with the runs that show them:
 
-- The top's `VDD` IR drop at sign-off with the specification's bump plan,
-  1.83% against 1.8% in run C1 (`rns_top:ir:drop/VDD` in `signoff/pending`).
-  The next attempt is a denser `VDD` grid in the west margin at the top's
-  floorplan stage, then the run of record again. Until it passes, the top of
-  C1 is not signed off, and T19 (signed off with the earlier bump sources and
-  slice views) stays the last top that passed.
-- The slice views against flat timing (`view_timing` in `signoff/pending`),
-  12 of 240 rows optimistic by more than 5 ps after three attempts (runs V1
-  to V3). The design is not signed off on this item.
+- The slice views against flat timing (`view_timing` in `signoff/pending`):
+  19 of 240 rows optimistic by more than 5 ps after three attempts (runs V1
+  to V3; C2). The design is not signed off on this item, and `make signoff`
+  fails on it.
 - Release 1.0 has not been made (see Release).
-- The UPF check failed in C1's own run for a missing Python module and was
-  fixed after it (5ee4f8a); it passes on C1's netlists when run again.
+- C2 resumed C1's clean clone at the top's floorplan; no single
+  `make signoff` has yet run from an empty `build/` at the commit of the
+  new grid. The slice's sources and every flow input of the top except the
+  grid stage are C1's, and the top's placement and routing came out as
+  C1's.
 
 ## Cell budget
 
@@ -185,6 +190,13 @@ the planned 24,000. The top's 7,759 repair buffers
 floorplan's long nets, and no saving was measured for them.
 
 ## Known weaknesses
+
+- A pending row that a fix closes fails sign-off until it is removed, and
+  `make signoff` has no step between the flow and sign-off that would show
+  it: C2's top sign-off failed on the row of C1's `VDD` drop and was run
+  again (3,530 s). The DRC probe of the new M9 straps before C2 covered only
+  the kit's M7 to M9 rules on a 45 um strip of the floorplan; sign-off's DRC
+  samples 422 of the top's 2,108 windows.
 
 - The slice's load starvation rule (a load that has waited 16 cycles wins its
   bank) can't be reached from the top's ports, because loads and requests never
@@ -231,8 +243,8 @@ floorplan's long nets, and no saving was measured for them.
   its iterations (14 minutes in T18). In a trial on T16's layout it
   rebuilt one of two violations at the same place.
 - The slice views hold one delay per output arc for setup and hold, and a
-  lumped 29.6 fF load on the clock pin; 12 of 240 compared rows stay
-  optimistic by more than 5 ps (runs V1 to V3). The top's ECO stages keep
+  lumped 29.6 fF load on the clock pin; 19 of 240 compared rows stay
+  optimistic by more than 5 ps on C2 (runs V1 to V3). The top's ECO stages keep
   5 ps of extra setup uncertainty on the slices' checks, from the 2.0 ps
   measured on the paths into the slices.
 - The top's own Liberty views are timed again like the slice's, but there is
@@ -248,8 +260,9 @@ floorplan's long nets, and no saving was measured for them.
   gives no activity to pins behind the clock-to-output arcs of macros (the
   banks' read data, the slice outputs in the top), so their power is left
   out, and the slices' clock buffers whose names hold a slash take the
-  activity propagated from their gates. Sign-off's own activity covers the
-  whole bench run rather than the window (17.4 against 17.2 mW a slice).
+  activity propagated from their gates. Like sign-off's power check it
+  counts the whole bench run, tree loading included; the hot-node window
+  alone draws 17.2 against 17.4 mW a slice, and less on the load path.
 - The top's GDS holds the shapes of every cell shared with the slice layout
   twice after the flow's merge; the geometry is unchanged and DRC and LVS
   passed (T19).
@@ -310,13 +323,16 @@ Other targets: `make bench`, `make mutants`, `make model`,
 `make -C flow slice-place`, `slice-cts`, `slice-route`, `slice-finish`,
 `slice-eco`, `slice-views`, `top-place`, `top-cts`, `top-route`, `top-finish`,
 `top-eco`, `top-views`, `make early`, `make checks`, `make flat-timing`,
-`make view-timing`, `make workload-activity`, `make ir-split`,
+`make view-timing`, `make workload-activity`, `make ir-split`, `make ir-maps`,
 `make targets-report`, `make cell-kinds` and `make check-upf`. Builds go to
 `build/`.
 
 ## Release
 
-Release 1.0 has not been made. `signoff run --release` needs nothing open,
-and the top's `VDD` IR item and the slice views' check are open. The clean
-slice of run C1 is signed off; the last top that passed sign-off is T19, at
-the commit its record names.
+Release 1.0 is not made, and 1.0 is not signed off on the slice views
+against flat timing (`view_timing`, open after three attempts): `signoff run
+--release` needs nothing open. The run of record without `--release` is C2
+(commit 23d603c for the records of its run; flow inputs of 5cb8a53): slice
+SIGNOFF PASS, top SIGNOFF PASS (its sign-off run again once the stale row was removed), every own script passing but the view
+check. `make handoff` on C2's databases built the 22 files of the hand-off
+set (3 minutes 32 seconds; sizes in [runs/c2_handoff_manifest.txt](runs/c2_handoff_manifest.txt)).
