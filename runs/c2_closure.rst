@@ -68,7 +68,7 @@ via-enclosure markers stood on every old via too and were not judged.
 Sign-off's DRC of the routed top, on its own sample of windows, is clean
 (below).
 
-The first version of the stage kept its helpers in a procedure that read
+The first version of the stage kept its strap code in a procedure that read
 globals, and the flow sources the file inside a procedure of its own: the
 grid stage of the first start stopped at 01:02 ("can't read m9"). The
 inline version was checked by running the grid stage inside a procedure on

@@ -176,17 +176,18 @@ Open, with the runs that show them:
 
 ## Cell budget
 
-Routed, the block holds 291,962 cells against the specification's plan of
-208,000 (its budget table gives the counts by kind). Nothing is removed here.
-The first kind to remove would be the hold buffers, 53,051 in all: 4,921 of
-each slice's 6,006 and 3,540 of the top's 5,003 lead only to scan inputs,
+Routed, the block holds 292,148 cells in C2 (291,962 in T19) against the
+specification's plan of 208,000 (its budget table gives the counts by kind).
+Nothing is removed here. The first kind to remove would be the hold buffers,
+53,175 in all in C2: on S12's slice and T19's top, 4,921 of each slice's
+6,006 and 3,540 of the top's 5,003 lead only to scan inputs,
 on the direct hops of the chains, most of them inserted by the repair after
 global routing at its 15 ps (slice) and 20 ps (top) hold margins. Ordering
 the chains by clock-tree leaf, or keeping the margin only for the paths that
 lose hold in detailed routing, would remove most of the 42,908 on scan hops.
 Without any hold buffer a slice would still hold about 26,300 cells, above
-the planned 24,000. The top's 7,759 repair buffers
-(3,600 from placement repair and 3,596 on long wires) follow from the
+the planned 24,000. The top's 7,815 repair buffers in C2 (7,759 in T19,
+3,600 of them from placement repair and 3,596 on long wires) follow from the
 floorplan's long nets, and no saving was measured for them.
 
 ## Known weaknesses
