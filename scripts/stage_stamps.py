@@ -11,6 +11,7 @@ whose inputs changed."""
 
 import hashlib
 import os
+import re
 import sys
 import time
 from pathlib import Path
@@ -19,7 +20,7 @@ ROOT = Path(__file__).resolve().parent.parent
 
 # Inputs of each stage, on top of those of the stages before it
 STAGES = [
-    ("1", ["rtl/*.sv", "constraints/{level}*.sdc", "flow/{level}/config.mk", "flow/Makefile",
+    ("1", ["{rtl}", "constraints/{level}*.sdc", "flow/{level}/config.mk", "flow/Makefile",
            "flow/scripts/synth*.tcl", "flow/scripts/unit_report.tcl", "{views}"]),
     ("2", ["flow/{level}/*.tcl", "flow/scripts/scan_swap.tcl", "flow/scripts/floorplan*.tcl"]),
     ("3", ["flow/scripts/scan_stitch.tcl", "flow/scripts/place*.tcl", "flow/scripts/global_place*.tcl"]),
@@ -37,15 +38,37 @@ OUTPUT_FOLDERS = ["results", "logs", "reports", "objects"]
 FIRST_OUTPUTS = ["clock_period.txt", "mem.json"]
 
 
+def rtl_sources(level):
+    """The RTL files that a level's synthesis reads: the slice reads those
+    named in its VERILOG_FILES, the top every file in rtl/."""
+    if level != "rns_slice":
+        return sorted(ROOT.glob("rtl/*.sv"))
+    config = (ROOT / "flow" / level / "config.mk").read_text()
+    block = re.search(r"^export VERILOG_FILES\s*=(.*?)\)\s*$", config, re.S | re.M)
+    if not block:
+        sys.exit(f"stage_stamps: no VERILOG_FILES in flow/{level}/config.mk")
+    names = re.findall(r"\b[\w]+\.sv\b", block.group(1))
+    paths = [ROOT / "rtl" / name for name in names]
+    missing = [str(path) for path in paths if not path.is_file()]
+    if not names or missing:
+        sys.exit(f"stage_stamps: RTL of {level} not found: {missing or 'empty list'}")
+    return sorted(paths)
+
+
 def digests(level):
     """Cumulative hash of each stage's inputs."""
     running = hashlib.sha256()
     found = []
     for stage, patterns in STAGES:
         for pattern in patterns:
-            views = "build/rns_slice/views/*.l*" if level == "rns_top" else "rtl/*.sv"
-            for path in sorted(ROOT.glob(pattern.format(level=level, views=views,
-                                                        finals=FINAL_SCRIPTS[level]))):
+            if pattern == "{rtl}":
+                paths = rtl_sources(level)
+            elif pattern == "{views}":
+                # The top reads the slice's views; the slice has none
+                paths = sorted(ROOT.glob("build/rns_slice/views/*.l*")) if level == "rns_top" else []
+            else:
+                paths = sorted(ROOT.glob(pattern.format(level=level, finals=FINAL_SCRIPTS[level])))
+            for path in paths:
                 running.update(str(path.relative_to(ROOT)).encode())
                 running.update(path.read_bytes())
         found.append((stage, running.copy().hexdigest()))
