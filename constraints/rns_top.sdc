@@ -176,8 +176,9 @@ set_output_delay {*}$outside -min 0    $outputs
 # ============================================================================
 
 # Every path between the clocks is a crossing of the ring's transfer: the
-# held transfer register into the core's capture register, and the request,
-# acknowledge and status bits into the first stage of their synchronizers.
+# held transfer register into the core's capture register and the request
+# readies, and the request, acknowledge and status bits into the first stage
+# of their synchronizers.
 # The held word is stable for two synchronizer delays before it is captured,
 # so one core_clk period bounds the skew between its bits, and no hold check
 # applies.

@@ -17,9 +17,13 @@ module rns_req_route
 
   input  logic [CHIP_W-1:0]                  chip_id,
   input  logic                               serve_enable,
-  input  logic                               copy_valid,
+  input  logic [CHIP_W-1:0]                  chip_id_next,
+  input  logic                               serve_enable_next,
+  input  logic                               copy_valid_next,
   input  logic                               run_next,
   input  logic                               load_quiet,
+  input  logic                               slices_idle,
+  output logic [CHIP_W-1:0]                  serve_chip,
 
   input  logic [SLICES-1:0]                  slice_rst,
   input  logic [SLICES-1:0]                  slice_credit,
@@ -37,8 +41,7 @@ module rns_req_route
   // ---------------------------------------------------------------- decode at the port
   // The chip compare and slice decode are made as a request enters its skid
   // register, so the path to the slice pins starts at registered targets.
-  // chip_id changes only while serve_enable is 0, so the result is the same as
-  // a compare made later at the head.
+  // They use serve_chip, the chip number that the slices put in the headers.
   logic [PORTS-1:0]                  in_valid;
   logic [PORTS-1:0][KEEP_W-1:0]      in_word;
   logic [PORTS-1:0][SLICE_REQ_W-1:0] in_request;
@@ -52,7 +55,7 @@ module rns_req_route
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       in_request[p] = {in_word[p][REQ_PEER_LSB +: PEER_W], in_word[p][REQ_INDEX_LSB +: INDEX_W]};
-      in_foreign[p] = (in_word[p][REQ_CHIP_LSB +: CHIP_W] != chip_id);
+      in_foreign[p] = (in_word[p][REQ_CHIP_LSB +: CHIP_W] != serve_chip);
       for (int s = 0; s < SLICES; s++) begin
         in_target[p][s] = !in_foreign[p] & (in_word[p][REQ_SLICE_LSB +: SLICE_W] == SLICE_W'(s));
       end
@@ -77,7 +80,6 @@ module rns_req_route
 
   assign req0_ready = ready_q[0];
   assign req1_ready = ready_q[1];
-  assign accept     = run_next & copy_valid & serve_enable & load_quiet;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -165,6 +167,37 @@ module rns_req_route
         credit_q[s] <= CREDIT_W'(REQ_FIFO_DEPTH);
       end else begin
         credit_q[s] <= credit_q[s] + CREDIT_W'(credit_back_q[s]) - CREDIT_W'(slice_valid[s]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- serve chip
+  // Every accepted request is answered under the chip number it was judged
+  // against. serve_chip follows the core copy of chip_id only while no
+  // request is held anywhere, and the readies stay low until it does. A
+  // request reaches the slice's idle flag within three edges of its slice
+  // transfer, which the sent count covers with room to spare.
+  localparam int SENT_EDGES = 7;
+
+  logic [CHIP_W-1:0] serve_chip_next;
+  logic [2:0]        sent_q;
+  logic              chip_free;
+
+  assign chip_free       = quiet & (sent_q == '0) & (slices_idle | (&slice_rst));
+  assign serve_chip_next = chip_free ? chip_id : serve_chip;
+  assign accept          = run_next & copy_valid_next & serve_enable_next & load_quiet &
+                           (chip_id_next == serve_chip_next);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_q     <= '0;
+      serve_chip <= '0;
+    end else begin
+      serve_chip <= serve_chip_next;
+      if (|slice_valid) begin
+        sent_q <= 3'(SENT_EDGES);
+      end else if (sent_q != '0) begin
+        sent_q <= sent_q - 1'b1;
       end
     end
   end

@@ -18,7 +18,9 @@ module rns_ring
   input  logic              foreign_seen,
   output logic              serve_enable,
   output logic [CHIP_W-1:0] chip_id,
-  output logic              copy_valid
+  output logic              serve_enable_next,
+  output logic [CHIP_W-1:0] chip_id_next,
+  output logic              copy_valid_next
 );
 
   localparam int XFER_W = CHIP_W + 1;
@@ -109,7 +111,9 @@ module rns_ring
   // The copy is trusted only from its second capture after a core reset,
   // because the first may be an older word still waiting in xfer_data_q.
   logic       req_core;
+  logic       capture;
   logic [1:0] captures_q;
+  logic       copy_valid;
 
   rns_sync #(.WIDTH(1)) u_req_sync (
     .clk (core_clk),
@@ -118,13 +122,15 @@ module rns_ring
     .q   (req_core)
   );
 
+  assign capture = req_core & !core_ack_q;
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       core_ack_q   <= 1'b0;
       captures_q   <= '0;
       serve_enable <= 1'b0;
       chip_id      <= '0;
-    end else if (req_core & !core_ack_q) begin
+    end else if (capture) begin
       core_ack_q              <= 1'b1;
       {chip_id, serve_enable} <= xfer_data_q;
       if (captures_q != 2'd2) begin
@@ -136,6 +142,22 @@ module rns_ring
   end
 
   assign copy_valid = (captures_q == 2'd2);
+
+  // ---------------------------------------------------------------- copy after this edge
+  // The request readies are registers, so they are loaded from the copy's
+  // next value and fall on the edge at which the copy drops serve_enable.
+  always_comb begin
+    if (core_rst) begin
+      {chip_id_next, serve_enable_next} = '0;
+      copy_valid_next                   = 1'b0;
+    end else if (capture) begin
+      {chip_id_next, serve_enable_next} = xfer_data_q;
+      copy_valid_next                   = (captures_q != 2'd0);
+    end else begin
+      {chip_id_next, serve_enable_next} = {chip_id, serve_enable};
+      copy_valid_next                   = copy_valid;
+    end
+  end
 
   // ---------------------------------------------------------------- status to the ring
   always_ff @(posedge core_clk) begin

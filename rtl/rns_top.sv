@@ -52,24 +52,29 @@ module rns_top
   // ---------------------------------------------------------------- configuration ring
   logic              serve_enable;
   logic [CHIP_W-1:0] chip_id;
-  logic              copy_valid;
+  logic              serve_enable_next;
+  logic [CHIP_W-1:0] chip_id_next;
+  logic              copy_valid_next;
+  logic [CHIP_W-1:0] serve_chip;
   logic              slices_up;
   logic              foreign_seen;
 
   rns_ring u_ring (
-    .ring_clk     (ring_clk),
-    .ring_rst_n   (ring_rst_n),
-    .ring_in      (ring_in),
-    .ring_out     (ring_out),
-    .ring_shift   (ring_shift),
-    .ring_update  (ring_update),
-    .core_clk     (core_clk),
-    .core_rst     (rst),
-    .slices_up    (slices_up),
-    .foreign_seen (foreign_seen),
-    .serve_enable (serve_enable),
-    .chip_id      (chip_id),
-    .copy_valid   (copy_valid)
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_rst_n),
+    .ring_in           (ring_in),
+    .ring_out          (ring_out),
+    .ring_shift        (ring_shift),
+    .ring_update       (ring_update),
+    .core_clk          (core_clk),
+    .core_rst          (rst),
+    .slices_up         (slices_up),
+    .foreign_seen      (foreign_seen),
+    .serve_enable      (serve_enable),
+    .chip_id           (chip_id),
+    .serve_enable_next (serve_enable_next),
+    .chip_id_next      (chip_id_next),
+    .copy_valid_next   (copy_valid_next)
   );
 
   // ---------------------------------------------------------------- power sequencer
@@ -104,25 +109,29 @@ module rns_top
   logic [SLICES-1:0]                  clamp_req_credit;
 
   rns_req_route u_req_route (
-    .clk          (core_clk),
-    .rst          (rst),
-    .req0_valid   (req0_valid),
-    .req0_ready   (req0_ready),
-    .req0_data    (req0_data),
-    .req1_valid   (req1_valid),
-    .req1_ready   (req1_ready),
-    .req1_data    (req1_data),
-    .chip_id      (chip_id),
-    .serve_enable (serve_enable),
-    .copy_valid   (copy_valid),
-    .run_next     (run_next),
-    .load_quiet   (load_quiet),
-    .slice_rst    (slice_rst),
-    .slice_credit (clamp_req_credit),
-    .slice_valid  (slice_req_valid),
-    .slice_data   (slice_req_data),
-    .foreign_seen (foreign_seen),
-    .quiet        (req_quiet)
+    .clk               (core_clk),
+    .rst               (rst),
+    .req0_valid        (req0_valid),
+    .req0_ready        (req0_ready),
+    .req0_data         (req0_data),
+    .req1_valid        (req1_valid),
+    .req1_ready        (req1_ready),
+    .req1_data         (req1_data),
+    .chip_id           (chip_id),
+    .serve_enable      (serve_enable),
+    .chip_id_next      (chip_id_next),
+    .serve_enable_next (serve_enable_next),
+    .copy_valid_next   (copy_valid_next),
+    .run_next          (run_next),
+    .load_quiet        (load_quiet),
+    .slices_idle       (slices_idle),
+    .serve_chip        (serve_chip),
+    .slice_rst         (slice_rst),
+    .slice_credit      (clamp_req_credit),
+    .slice_valid       (slice_req_valid),
+    .slice_data        (slice_req_data),
+    .foreign_seen      (foreign_seen),
+    .quiet             (req_quiet)
   );
 
   // ---------------------------------------------------------------- load route
@@ -212,7 +221,7 @@ module rns_top
     .rep_data    (raw_rep_data[0]),
     .rep_mask    (raw_rep_mask[0]),
     .idle        (raw_idle[0]),
-    .cfg_chip    (chip_id),
+    .cfg_chip    (serve_chip),
     .cfg_slice   (SLICE_W'(0)),
     .scan_en     (scan_en),
     .scan_in     (scan_hop[0]),
@@ -260,7 +269,7 @@ module rns_top
     .rep_data    (raw_rep_data[1]),
     .rep_mask    (raw_rep_mask[1]),
     .idle        (raw_idle[1]),
-    .cfg_chip    (chip_id),
+    .cfg_chip    (serve_chip),
     .cfg_slice   (SLICE_W'(1)),
     .scan_en     (scan_en),
     .scan_in     (scan_hop[1]),
@@ -308,7 +317,7 @@ module rns_top
     .rep_data    (raw_rep_data[2]),
     .rep_mask    (raw_rep_mask[2]),
     .idle        (raw_idle[2]),
-    .cfg_chip    (chip_id),
+    .cfg_chip    (serve_chip),
     .cfg_slice   (SLICE_W'(2)),
     .scan_en     (scan_en),
     .scan_in     (scan_hop[2]),
@@ -356,7 +365,7 @@ module rns_top
     .rep_data    (raw_rep_data[3]),
     .rep_mask    (raw_rep_mask[3]),
     .idle        (raw_idle[3]),
-    .cfg_chip    (chip_id),
+    .cfg_chip    (serve_chip),
     .cfg_slice   (SLICE_W'(3)),
     .scan_en     (scan_en),
     .scan_in     (scan_hop[3]),
@@ -404,7 +413,7 @@ module rns_top
     .rep_data    (raw_rep_data[4]),
     .rep_mask    (raw_rep_mask[4]),
     .idle        (raw_idle[4]),
-    .cfg_chip    (chip_id),
+    .cfg_chip    (serve_chip),
     .cfg_slice   (SLICE_W'(4)),
     .scan_en     (scan_en),
     .scan_in     (scan_hop[4]),
@@ -452,7 +461,7 @@ module rns_top
     .rep_data    (raw_rep_data[5]),
     .rep_mask    (raw_rep_mask[5]),
     .idle        (raw_idle[5]),
-    .cfg_chip    (chip_id),
+    .cfg_chip    (serve_chip),
     .cfg_slice   (SLICE_W'(5)),
     .scan_en     (scan_en),
     .scan_in     (scan_hop[5]),
@@ -500,7 +509,7 @@ module rns_top
     .rep_data    (raw_rep_data[6]),
     .rep_mask    (raw_rep_mask[6]),
     .idle        (raw_idle[6]),
-    .cfg_chip    (chip_id),
+    .cfg_chip    (serve_chip),
     .cfg_slice   (SLICE_W'(6)),
     .scan_en     (scan_en),
     .scan_in     (scan_hop[6]),
@@ -548,7 +557,7 @@ module rns_top
     .rep_data    (raw_rep_data[7]),
     .rep_mask    (raw_rep_mask[7]),
     .idle        (raw_idle[7]),
-    .cfg_chip    (chip_id),
+    .cfg_chip    (serve_chip),
     .cfg_slice   (SLICE_W'(7)),
     .scan_en     (scan_en),
     .scan_in     (scan_hop[7]),
