@@ -46,8 +46,8 @@
       "+test=full",
       "+test=backpressure",
       "+test=load",
-      "+test=ring",
-      "+test=resets",
+      "+test=ring,reply_chip,serve_refusal",
+      "+test=resets,reset_entry",
       "+test=power",
       "+test=order",
       "+test=random +seed=7",

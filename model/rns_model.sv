@@ -482,20 +482,40 @@ package rns_model;
       nodes.delete();
     endfunction
 
-    function void add(int slice, int index, int port, int peer, longint stamp, bit optional);
+    // A packet answers only the requests taken under its header's chip, so
+    // every node has one book for each chip.
+    static function int key(logic [CHIP_W-1:0] chip, int slice, int index);
+      return int'(chip) * ALL_RECORDS + rns_tree::key(slice, index);
+    endfunction
+
+    function void add(logic [CHIP_W-1:0] chip, int slice, int index, int port, int peer,
+                      longint stamp, bit optional);
       int node_key;
-      node_key = rns_tree::key(slice, index);
+      node_key = key(chip, slice, index);
       if (!nodes.exists(node_key))
         nodes[node_key] = new();
       nodes[node_key].add(port, peer, stamp, optional);
     endfunction
 
-    function bit take(int slice, int index, mask_t mask, longint stamp);
+    function bit take(logic [CHIP_W-1:0] chip, int slice, int index, mask_t mask, longint stamp);
       int node_key;
-      node_key = rns_tree::key(slice, index);
+      node_key = key(chip, slice, index);
       if (!nodes.exists(node_key))
         return 1'b0;
       return nodes[node_key].take(mask, stamp);
+    endfunction
+
+    function bit holds(logic [CHIP_W-1:0] chip, int slice, int index);
+      return nodes.exists(key(chip, slice, index));
+    endfunction
+
+    // another chip under which requests for the node wait, or -1
+    function int chip_waiting(logic [CHIP_W-1:0] chip, int slice, int index);
+      foreach (nodes[k])
+        if (k % ALL_RECORDS == rns_tree::key(slice, index) && k / ALL_RECORDS != int'(chip) &&
+            !nodes[k].answered())
+          return k / ALL_RECORDS;
+      return -1;
     endfunction
 
     function bit answered();
@@ -505,7 +525,7 @@ package rns_model;
       return 1'b1;
     endfunction
 
-    // node key of the oldest unanswered request, or -1
+    // book key of the oldest unanswered request, or -1
     function int oldest_node(output longint stamp);
       int found;
       found = -1;

@@ -21,7 +21,7 @@ module rns_tb;
   localparam real RESTART_NS     = 3.0 * ROUND_NS;
   localparam int  STATUS_EDGES   = 3;
 
-  localparam int  CORE_RESET_MIN = 3;
+  localparam int  CORE_RESET_MIN = 5;
 
   // edges after the first low (high) sample of rst_n by which the internal
   // reset has surely cleared (may still hold) the port registers
@@ -101,6 +101,7 @@ module rns_tb;
 
   string          test_name     = "workload";
   int             seed          = 1;
+  int             core_reset_min = CORE_RESET_MIN;
   real            period_ns     = 1.25;
   real            ring_stretch  = 0.0;
   real            watchdog_ns   = 200000.0;
@@ -124,6 +125,14 @@ module rns_tb;
   // the core copy of serve_enable equals the shadow from this time on
   bit                serve_shadow       = 1'b0;
   real               serve_settled_ns   = 0.0;
+
+  // earlier shadow values that the core copy may still hold
+  typedef struct {
+    bit                serve;
+    logic [CHIP_W-1:0] chip;
+    real               until_ns;
+  } shadow_value_t;
+  shadow_value_t     copy_past [$];
 
   // ==========================================================================
   // Failure report
@@ -191,6 +200,11 @@ module rns_tb;
   longint last_load_edge    = -100;
   longint last_request_edge = -100;
   longint last_beat_edge    = -100;
+
+  // last transfer at each port, in reset or not
+  longint port_taken_edge [2];
+  longint load_taken_edge   = -100;
+  bit     load_early_seen   = 1'b0;
 
   // reply receiver
   bit     receiving         = 1'b0;
@@ -299,8 +313,25 @@ module rns_tb;
     return word;
   endfunction
 
-  function automatic bit chip_window();
-    return chip_before_valid && $realtime < chip_before_until;
+  // A request is taken only under a core copy with serve_enable set, and the
+  // copy may hold any shadow value of the last two rounds. The request must be
+  // answered when every such value names its chip, may be answered when one
+  // does, and is foreign otherwise.
+  function automatic int acceptance(logic [CHIP_W-1:0] chip_field);
+    bit may;
+    bit must;
+    may  = serve_shadow && chip == chip_field;
+    must = !serve_shadow || chip == chip_field;
+    foreach (copy_past[k])
+      if (copy_past[k].serve && copy_past[k].until_ns >= $realtime) begin
+        if (copy_past[k].chip == chip_field)
+          may = 1'b1;
+        else
+          must = 1'b0;
+      end
+    if (!may)
+      return 0;
+    return must ? 2 : 1;
   endfunction
 
   function automatic void forget_traffic();
@@ -331,21 +362,21 @@ module rns_tb;
     port_transfers[port]++;
     sent_log.push_back('{port, word, edge_count});
 
-    if (chip_window() && (chip_field == chip || chip_field == chip_before))
-      optional = 1'b1;
-    else if (chip_field == chip)
-      optional = 1'b0;
-    else begin
-      foreign_taken++;
-      note($sformatf("port %0d foreign request %h", port, word[31:0]));
-      return;
-    end
+    case (acceptance(chip_field))
+      2:       optional = 1'b0;
+      1:       optional = 1'b1;
+      default: begin
+        foreign_taken++;
+        note($sformatf("port %0d foreign request %h", port, word[31:0]));
+        return;
+      end
+    endcase
 
     if (!stored.servable(slice, index)) begin
       fail($sformatf("bench sent a request for slice %0d index %0d, which is not loaded", slice, index));
       return;
     end
-    book.add(slice, index, port, peer, edge_count, optional);
+    book.add(chip_field, slice, index, port, peer, edge_count, optional);
     requests_taken++;
     if (from_walk && !optional) begin
       walk_open[peer * ALL_RECORDS + rns_tree::key(slice, index)] = 1'b1;
@@ -397,7 +428,17 @@ module rns_tb;
                      rep_data[BEAT_W-1:HEADER_W], stored.read(packet_slice, packet_index)));
     if (rep_mask == '0)
       fail($sformatf("slice %0d index %0d packet with an empty mask", packet_slice, packet_index));
-    else if (!book.take(packet_slice, packet_index, rep_mask, edge_count))
+    else if (!book.holds(chip_field, packet_slice, packet_index)) begin
+      int waiting;
+      waiting = book.chip_waiting(chip_field, packet_slice, packet_index);
+      if (waiting >= 0)
+        fail($sformatf("packet slice %0d index %0d header chip %h, its requests were taken under chip %h",
+                       packet_slice, packet_index, chip_field, CHIP_W'(waiting)));
+      else
+        fail($sformatf("packet slice %0d index %0d header chip %h answers no request taken for that chip",
+                       packet_slice, packet_index, chip_field));
+    end
+    else if (!book.take(chip_field, packet_slice, packet_index, rep_mask, edge_count))
       fail($sformatf("packet slice %0d index %0d mask %h matches no run of open requests",
                      packet_slice, packet_index, rep_mask));
 
@@ -589,14 +630,21 @@ module rns_tb;
       int     node;
       node = book.oldest_node(oldest);
       if (node >= 0 && edge_count - oldest > request_timeout)
-        fail($sformatf("request for slice %0d index %0d from edge %0d has no reply",
-                       node / SLICE_RECORDS, node % SLICE_RECORDS, oldest));
+        fail($sformatf("request for chip %h slice %0d index %0d from edge %0d has no reply",
+                       CHIP_W'(node / ALL_RECORDS), node % ALL_RECORDS / SLICE_RECORDS, node % SLICE_RECORDS,
+                       oldest));
     end
 
     transfer0     = req_valid[0] && req0_ready;
     transfer1     = req_valid[1] && req1_ready;
     load_transfer = load_valid && load_ready;
     beat_transfer = rep_valid && rep_ready;
+    if (transfer0)
+      port_taken_edge[0] = edge_count;
+    if (transfer1)
+      port_taken_edge[1] = edge_count;
+    if (load_transfer)
+      load_taken_edge = edge_count;
 
     // every output known once reset has acted
     if (started && !busy && $isunknown({req0_ready, req1_ready, rep_valid, rep_data, rep_mask,
@@ -646,8 +694,10 @@ module rns_tb;
         fail("request ready high while a load credit is still out");
       if (load_ready && serve_shadow && $realtime > serve_settled_ns)
         fail("load_ready high although serve_enable has been 1 for longer than two rounds");
-      if (load_ready && (!answered || receiving))
+      // reported once while it lasts, so one lost request does not use up the failure count
+      if (load_ready && (!answered || receiving) && !load_early_seen)
         fail("load_ready high while requests are in flight");
+      load_early_seen = load_ready && (!answered || receiving);
       if (load_ready && (rep_valid || edge_count <= last_request_edge + 1))
         fail("load_ready high before the request path and output FIFO are empty");
     end
@@ -748,6 +798,11 @@ module rns_tb;
       ring_model.edge_step(ring_current.shift, ring_current.update, ring_current.data, status, '0);
 
     // the core takes new shadows within two rounds
+    if (ring_model.serve_enable != serve_shadow || ring_model.chip_id != chip)
+      copy_past.push_back('{serve_shadow, chip, $realtime + (ring_current.reset ? RING_PERIOD_NS : 0.0) +
+                            UPDATE_NS + 2.0 * period_ns});
+    while (copy_past.size() > 0 && copy_past[0].until_ns < $realtime)
+      void'(copy_past.pop_front());
     if (ring_model.serve_enable != serve_shadow) begin
       serve_shadow     = ring_model.serve_enable;
       serve_settled_ns = $realtime + (ring_current.reset ? RING_PERIOD_NS : 0.0) + UPDATE_NS +
@@ -974,7 +1029,7 @@ module rns_tb;
   // Reset both domains, set chip_id, load a tree and serve
   task automatic bring_up(int depth);
     logic [RING_LEN-1:0] word;
-    wait_edges(CORE_RESET_MIN + 2);
+    wait_edges(core_reset_min + 2);
     #(period_ns * 0.41);
     rst_n = 1'b1;
     wait_edges(RESET_HOLD + 2);
@@ -1333,7 +1388,7 @@ module rns_tb;
     int   group;
     record_t changed;
 
-    wait_edges(CORE_RESET_MIN + 2);
+    wait_edges(core_reset_min + 2);
     #(period_ns * 0.37);
     rst_n = 1'b1;
     wait_edges(RESET_HOLD + 2);
@@ -1556,7 +1611,7 @@ module rns_tb;
     check_status("after one foreign request", 1, 1, 1);
 
     // a core reset clears foreign_seen and keeps the shadows
-    core_reset(CORE_RESET_MIN, 0.5);
+    core_reset(core_reset_min, 0.5);
     wait_ns(RESTART_NS + 4 * RING_PERIOD_NS);
     check_status("after a core reset", 1, 1, 0);
     ring_read(word);
@@ -1598,7 +1653,7 @@ module rns_tb;
     pwr_off_req <= 1'b0;
     rep_ready_percent = 100;
     fork
-      core_reset(CORE_RESET_MIN, 0.3 + 0.4 * real'(source.below(100)) / 100.0);
+      core_reset(core_reset_min, 0.3 + 0.4 * real'(source.below(100)) / 100.0);
       ring_reset_pulse();
     join
   endtask
@@ -1661,7 +1716,7 @@ module rns_tb;
       walk_on = 1'b1;
       rep_ready_percent = round == 1 ? 60 : 100;
       wait_edges(100 + source.below(60));
-      core_reset(round == 0 ? CORE_RESET_MIN : CORE_RESET_MIN + 2 * round, 0.2 + 0.3 * round);
+      core_reset(round == 0 ? core_reset_min : core_reset_min + 2 * round, 0.2 + 0.3 * round);
       expect_taken_after_reset("core reset in mid-traffic");
       wait_edges(100);
       drain("after a core reset");
@@ -1714,7 +1769,7 @@ module rns_tb;
       @(posedge ring_clk);
       wait_ns(real'(step) * (RING_PERIOD_NS + 0.29));
       walk_on = 1'b1;
-      core_reset(CORE_RESET_MIN, 0.5);
+      core_reset(core_reset_min, 0.5);
       expect_taken_after_reset($sformatf("core reset %0d ring cycles into a round", step));
       drain("after a core reset in a transfer", 800);
     end
@@ -1740,7 +1795,7 @@ module rns_tb;
       fail($sformatf("ring fields %h after a ring reset", word));
     ring_write(1'b0, chip_choice);
     set_serve(1'b1);
-    core_reset(CORE_RESET_MIN, 0.8);
+    core_reset(core_reset_min, 0.8);
     wait_ns(RESTART_NS + 4 * RING_PERIOD_NS);
     check_status("after a minimum core reset", 1, 1, 0);
     walk_on = 1'b1;
@@ -1954,7 +2009,7 @@ module rns_tb;
     set_serve(1'b0);
     pulse_off_request(1'b1);
     wait_edges(100);
-    core_reset(CORE_RESET_MIN, 0.6);
+    core_reset(core_reset_min, 0.6);
     wait_edges(20);
     if (!pwr_off_ack)
       fail("pwr_off_ack low after a reset with pwr_off_req high");
@@ -2034,7 +2089,7 @@ module rns_tb;
       wait_edges(round);
       rep_ready_percent = 0;
       wait_edges(2);
-      core_reset(CORE_RESET_MIN + round, 0.45);
+      core_reset(core_reset_min + round, 0.45);
       rep_ready_percent = 100;
       if (receiving)
         fail("bench: receiver still inside a cut packet");
@@ -2076,7 +2131,7 @@ module rns_tb;
         2: begin
           walk_on = 1'b1;
           wait_edges(50 + source.below(100));
-          core_reset(CORE_RESET_MIN + source.below(3), 0.1 + 0.8 * real'(source.below(10)) / 10.0);
+          core_reset(core_reset_min + source.below(3), 0.1 + 0.8 * real'(source.below(10)) / 10.0);
           wait_edges(400);
         end
         3: begin
@@ -2110,9 +2165,368 @@ module rns_tb;
     drain("random");
   endtask
 
+  // ------------------------------------------------------------------ reply chip
+
+  bit node_used [int];
+
+  // a walkable node not yet asked for since node_used was cleared
+  function automatic int fresh_node(bit inner);
+    int node;
+    int tries;
+    tries = 0;
+    do begin
+      node = stored.walkable[source.below(stored.walkable.size())];
+      tries++;
+    end while ((node_used.exists(node) || (inner && rns_tree::is_leaf(stored.records[node]))) &&
+               tries < 100000);
+    if (tries >= 100000)
+      fail("bench: no fresh node left in the tree");
+    node_used[node] = 1'b1;
+    return node;
+  endfunction
+
+  // requests of the current chip_id for fresh nodes, over both ports
+  function automatic void send_fresh(int count, bit inner);
+    for (int n = 0; n < count; n++) begin
+      int node;
+      node = fresh_node(inner);
+      send(n % 2, source.below(PEERS), node / SLICE_RECORDS, node % SLICE_RECORDS, edge_count + 2 + n / 2);
+    end
+  endfunction
+
+  task automatic wait_sent(string when, int limit = 400);
+    int waited;
+    waited = 0;
+    while ((directed0.size() > 0 || directed1.size() > 0 || req_valid != 2'b00) && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: requests not taken within %0d cycles", when, limit));
+  endtask
+
+  task automatic wait_serving(string when, bit value);
+    logic [RING_LEN-1:0] word;
+    for (int reads = 0; reads < 8; reads++) begin
+      ring_read(word);
+      if (word[RING_SERVING] == value)
+        return;
+    end
+    fail($sformatf("%s: serving never read %b", when, value));
+  endtask
+
+  task automatic serve_as(logic [CHIP_W-1:0] chip_value);
+    if (serve_shadow)
+      set_serve(1'b0);
+    ring_write(1'b0, chip_value);
+    set_serve(1'b1);
+  endtask
+
+  // Requests for fresh five-beat nodes whose packets wait behind rep_ready
+  // low. The output FIFO takes about one such packet, so the beat 0 of every
+  // later one is loaded only once rep_ready rises.
+  task automatic hold_packets(string when, int count);
+    longint beats_before;
+    rep_ready_percent = 0;
+    wait_edges(2);
+    beats_before = beats_seen;
+    send_fresh(count, 1'b1);
+    wait_sent(when);
+    wait_edges(40);
+    if (!rep_valid || beats_seen != beats_before)
+      fail($sformatf("bench: %s: the packets are not held", when));
+  endtask
+
+  task automatic run_reply_chip();
+    logic [CHIP_W-1:0] held_chip;
+
+    if (!checks_on)
+      bring_up(2);
+    drain("reply chip");
+    node_used.delete();
+
+    // chip_id written in a reload while packets wait
+    serve_as(11'h1DB);
+    hold_packets("requests of chip 1db", 6);
+    ring_write(1'b0, chip);
+    wait_serving("serve_enable cleared with packets held", 1'b0);
+    ring_write(1'b0, 11'h444);
+    wait_ns(375.0);
+    drain("chip_id changed from 1db to 444 with packets held", 2000);
+
+    // served under the new chip_id
+    set_serve(1'b1);
+    send_fresh(6, 1'b0);
+    drain("requests of chip 444", 2000);
+
+    // Serve_enable set by the write that changes chip_id, older packets held.
+    // The new requests may be taken at once or only after the old packets
+    // have left, so rep_ready rises before they must all be taken.
+    hold_packets("requests of chip 444", 6);
+    ring_write(1'b0, chip);
+    wait_serving("serve_enable cleared under chip 444", 1'b0);
+    ring_write(1'b1, 11'h2B7);
+    wait_serving("serve_enable set with chip_id 2b7", 1'b1);
+    send_fresh(6, 1'b0);
+    wait_edges(60);
+    rep_ready_percent = 100;
+    drain("chip_id changed from 444 to 2b7 with packets held", 2000);
+
+    // ring reset alone while packets wait, at two ring phases
+    for (int round = 0; round < 2; round++) begin
+      held_chip = chip;
+      node_used.delete();
+      hold_packets($sformatf("requests of chip %h before a ring reset", held_chip), 6);
+      ring_stretch = period_ns * (0.31 + 0.42 * real'(round));
+      ring_reset_pulse();
+      wait_ns(375.0);
+      drain($sformatf("ring reset with packets of chip %h held", held_chip), 2000);
+      ring_write(1'b0, held_chip);
+      set_serve(1'b1);
+    end
+  endtask
+
+  // ------------------------------------------------------------------ serve refusal
+
+  int refusal_nodes [$];
+
+  // Port 0 offers requests of chip other on every cycle, for nodes of slice 7,
+  // and port 1 offers one leaf of chip served from every peer in turn, while
+  // the core copy of serve_enable falls. Kind 0 is a ring reset, kind 1 a
+  // write with chip_id unchanged and kind 2 a write of other.
+  task automatic refusal_round(string when, int kind, int leaf, logic [CHIP_W-1:0] served,
+                               logic [CHIP_W-1:0] other);
+    longint command_edge;
+    real    stop_ns;
+
+    for (int n = 0; n < 600; n++) begin
+      int node;
+      node = refusal_nodes[n % refusal_nodes.size()];
+      send_word(0, request_word(n % PEERS, other, node / SLICE_RECORDS, node % SLICE_RECORDS, source), 0);
+      send_word(1, request_word(n % PEERS, served, leaf / SLICE_RECORDS, leaf % SLICE_RECORDS, source), 0);
+    end
+    wait_edges(40);
+
+    case (kind)
+      0:       ring_reset_pulse();
+      1:       ring_write(1'b0, served);
+      default: ring_write(1'b0, other);
+    endcase
+    command_edge = edge_count;
+
+    // offer until the copy has surely changed
+    stop_ns = $realtime + UPDATE_NS + RING_PERIOD_NS + 40.0;
+    while ($realtime < stop_ns)
+      tick();
+    directed0.delete();
+    directed1.delete();
+    withdraw_all = 1'b1;
+    wait_edges(2);
+    withdraw_all = 1'b0;
+    if (port_taken_edge[1] <= command_edge)
+      fail($sformatf("bench: %s: port 1 took nothing after the ring command", when));
+    drain(when, 2000);
+  endtask
+
+  task automatic run_serve_refusal();
+    logic [CHIP_W-1:0] served;
+    logic [CHIP_W-1:0] other;
+
+    if (!checks_on)
+      bring_up(2);
+    drain("serve refusal");
+    served = chip == '0 ? chip_choice : chip;
+    if (!serve_shadow || chip != served)
+      serve_as(served);
+
+    refusal_nodes.delete();
+    foreach (stored.walkable[k])
+      if (stored.walkable[k] / SLICE_RECORDS == SLICES - 1)
+        refusal_nodes.push_back(stored.walkable[k]);
+
+    for (int round = 0; round < 9; round++) begin
+      int    kind;
+      int    leaf;
+      string cause;
+      string when;
+      do begin
+        leaf = stored.walkable[source.below(stored.walkable.size())];
+      end while (!rns_tree::is_leaf(stored.records[leaf]) || leaf / SLICE_RECORDS == SLICES - 1);
+      kind  = round < 5 ? 0 : (round < 7 ? 1 : 2);
+      other = kind == 0 ? '0 : served ^ 11'h155;
+      case (kind)
+        0:       cause = "a ring reset";
+        1:       cause = "a write";
+        default: cause = "a write of a new chip_id";
+      endcase
+      when = $sformatf("serve_enable falls by %s, round %0d", cause, round);
+      ring_stretch = period_ns * (0.09 + 0.27 * real'(round));
+      refusal_round(when, kind, leaf, served, other);
+      if (kind != 1)
+        ring_write(1'b0, served);
+      set_serve(1'b1);
+    end
+  endtask
+
+  // ------------------------------------------------------------------ reset entry
+
+  // request offered as rst_n rises
+  task automatic request_at_reset_end(int port, real phase);
+    string       when;
+    int          node;
+    int          peer;
+    int          waited;
+    int          found;
+    longint      taken_before;
+    logic [63:0] word;
+
+    when = $sformatf("request on port %0d offered as rst_n rose (%0d cycles low, phase %0.2f)", port,
+                     core_reset_min, phase);
+    drain(when);
+    waited = 0;
+    while (!(req0_ready && req1_ready) && waited < 400) begin
+      tick();
+      waited++;
+    end
+    if (!(req0_ready && req1_ready))
+      fail($sformatf("bench: %s: the request readies are not high before the reset", when));
+
+    node = stored.walkable[source.below(stored.walkable.size())];
+    peer = source.below(PEERS);
+    word = request_word(peer, chip, node / SLICE_RECORDS, node % SLICE_RECORDS, source);
+    packet_log.delete();
+    log_packets  = 1'b1;
+    taken_before = port_taken_edge[port];
+
+    core_reset(core_reset_min, phase);
+    port_walk[port] = 1'b0;
+    req_valid[port] = 1'b1;
+    if (port == 0)
+      req0_data = word;
+    else
+      req1_data = word;
+
+    waited = 0;
+    while (port_taken_edge[port] == taken_before && waited < 800) begin
+      tick();
+      waited++;
+    end
+    if (port_taken_edge[port] == taken_before)
+      fail($sformatf("%s: never taken", when));
+    else if (port_taken_edge[port] <= reset_rise + RESET_HOLD)
+      fail($sformatf("%s: taken on edge %0d after the rise, while the core is still in reset", when,
+                     port_taken_edge[port] - reset_rise + 1));
+    drain(when, 1500);
+    wait_edges(2 * PIPELINE_EDGES);
+    log_packets = 1'b0;
+
+    found = 0;
+    foreach (packet_log[k])
+      if (packet_log[k].node == node && packet_log[k].mask[peer] && packet_log[k].stamp > port_taken_edge[port])
+        found++;
+    if (found == 0)
+      fail($sformatf("%s: no reply for slice %0d index %0d", when, node / SLICE_RECORDS,
+                     node % SLICE_RECORDS));
+  endtask
+
+  // record offered as rst_n rises
+  task automatic load_at_reset_end(real phase);
+    string   when;
+    int      node;
+    int      waited;
+    longint  taken_before;
+    record_t record;
+
+    when = $sformatf("record offered as rst_n rose (%0d cycles low, phase %0.2f)", core_reset_min, phase);
+    drain(when);
+    set_serve(1'b0);
+    waited = 0;
+    while (!load_ready && waited < 400) begin
+      tick();
+      waited++;
+    end
+    if (!load_ready)
+      fail($sformatf("bench: %s: load_ready is not high before the reset", when));
+
+    node   = stored.walkable[source.below(stored.walkable.size())];
+    record = rns_tree::with_child(source.wide(), stored.records[node][REC_FIRST_CHILD_LSB +: INDEX_W]);
+    taken_before = load_taken_edge;
+
+    core_reset(core_reset_min, phase);
+    load_current = '{LOAD_ADDR_W'(node), record};
+    load_valid   = 1'b1;
+    load_addr    = LOAD_ADDR_W'(node);
+    load_data    = record;
+
+    waited = 0;
+    while (load_taken_edge == taken_before && waited < 800) begin
+      tick();
+      waited++;
+    end
+    if (load_taken_edge == taken_before)
+      fail($sformatf("%s: never taken", when));
+    else if (load_taken_edge <= reset_rise + RESET_HOLD)
+      fail($sformatf("%s: taken on edge %0d after the rise, while the core is still in reset", when,
+                     load_taken_edge - reset_rise + 1));
+
+    // The record counts as written wherever it was taken, so a lost one
+    // shows as a wrong node record in the reply below.
+    stored.write(LOAD_ADDR_W'(node), record);
+    set_serve(1'b1);
+    send(0, source.below(PEERS), node / SLICE_RECORDS, node % SLICE_RECORDS, edge_count + 2);
+    drain(when, 1500);
+  endtask
+
+  task automatic run_reset_entry();
+    if (!checks_on)
+      bring_up(2);
+    if (!serve_shadow)
+      set_serve(1'b1);
+    for (int step = 0; step < 4; step++) begin
+      request_at_reset_end(0, 0.12 + 0.25 * real'(step));
+      request_at_reset_end(1, 0.37 + 0.25 * real'(step % 3));
+      if (step % 2 == 0)
+        load_at_reset_end(0.3 + 0.5 * real'(step / 2));
+    end
+  endtask
+
   // ==========================================================================
   // Start
   // ==========================================================================
+
+  // A run may name several tests joined by commas, which run in order in one
+  // simulation, each from the state that the one before it leaves.
+  string tests [$];
+
+  function automatic void split_tests();
+    int start;
+    start = 0;
+    for (int k = 0; k <= test_name.len(); k++)
+      if (k == test_name.len() || test_name[k] == ",") begin
+        tests.push_back(test_name.substr(start, k - 1));
+        start = k + 1;
+      end
+  endfunction
+
+  function automatic real test_limit_ns(string name);
+    case (name)
+      "workload":      return 30000.0;
+      "uncontended":   return 20000.0;
+      "collide":       return 30000.0;
+      "full":          return 30000.0;
+      "backpressure":  return 30000.0;
+      "load":          return 40000.0;
+      "ring":          return 60000.0;
+      "resets":        return 80000.0;
+      "power":         return 80000.0;
+      "order":         return 30000.0;
+      "random":        return 80000.0;
+      "reply_chip":    return 40000.0;
+      "serve_refusal": return 60000.0;
+      "reset_entry":   return 40000.0;
+      default:         return -1.0;
+    endcase
+  endfunction
 
   initial begin
     core_clk     = 1'b0;
@@ -2134,6 +2548,7 @@ module rns_tb;
     scan_in      = '0;
     ring_current = '{0, 0, 0, 1, 0};
     port_transfers = '{0, 0};
+    port_taken_edge = '{-100, -100};
     walk_turn    = '{0, 0};
     port_walk    = '{0, 0};
     foreach (walk_count[p]) begin
@@ -2143,11 +2558,13 @@ module rns_tb;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("core_reset_min=%d", core_reset_min));
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.25;
     trace = $test$plusargs("trace");
+    split_tests();
 
-    source     = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
+    source     = new(64'(seed) * 64'd1000003 + 64'(tests[0].len()));
     traffic    = new(64'(seed) * 64'd7919 + 64'd17);
     plan       = new();
     stored     = new();
@@ -2157,25 +2574,17 @@ module rns_tb;
     chip_value_pick();
     chip = '0;
 
-    case (test_name)
-      "workload":     watchdog_ns = 30000.0;
-      "uncontended":  watchdog_ns = 20000.0;
-      "collide":      watchdog_ns = 30000.0;
-      "full":         watchdog_ns = 30000.0;
-      "backpressure": watchdog_ns = 30000.0;
-      "load":         watchdog_ns = 40000.0;
-      "ring":         watchdog_ns = 60000.0;
-      "resets":       watchdog_ns = 80000.0;
-      "power":        watchdog_ns = 80000.0;
-      "order":        watchdog_ns = 30000.0;
-      "random":       watchdog_ns = 80000.0;
-      default: begin
-        $display("BENCH FAIL unknown test %s", test_name);
+    watchdog_ns = 0.0;
+    foreach (tests[k]) begin
+      if (test_limit_ns(tests[k]) < 0.0) begin
+        $display("BENCH FAIL unknown test %s", tests[k]);
         $error("BENCH FAIL unknown test");
         $finish;
       end
-    endcase
-    $display("rns_tb: test %s seed %0d core_clk %0.3f ns", test_name, seed, period_ns);
+      watchdog_ns += test_limit_ns(tests[k]);
+    end
+    $display("rns_tb: test %s seed %0d core_clk %0.3f ns rst_n low %0d cycles", test_name, seed,
+             period_ns, core_reset_min);
 
     fork
       core_clock_loop();
@@ -2183,20 +2592,27 @@ module rns_tb;
       watchdog();
     join_none
 
-    case (test_name)
-      "workload":     run_workload();
-      "uncontended":  run_uncontended();
-      "collide":      run_collide();
-      "full":         run_full();
-      "backpressure": run_backpressure();
-      "load":         run_load();
-      "ring":         run_ring();
-      "resets":       run_resets();
-      "power":        run_power();
-      "order":        run_order();
-      "random":       run_random();
-      default: ;
-    endcase
+    foreach (tests[k]) begin
+      case (tests[k])
+        "workload":      run_workload();
+        "uncontended":   run_uncontended();
+        "collide":       run_collide();
+        "full":          run_full();
+        "backpressure":  run_backpressure();
+        "load":          run_load();
+        "ring":          run_ring();
+        "resets":        run_resets();
+        "power":         run_power();
+        "order":         run_order();
+        "random":        run_random();
+        "reply_chip":    run_reply_chip();
+        "serve_refusal": run_serve_refusal();
+        "reset_entry":   run_reset_entry();
+        default: ;
+      endcase
+      if (tests.size() > 1)
+        $display("rns_tb: test %s done at %0.1f ns, %0d failures so far", tests[k], $realtime, failures);
+    end
 
     if (!book.answered())
       fail($sformatf("%0d requests never answered", book.open_requests()));
