@@ -306,7 +306,7 @@ Specification, section 8, are given below.
 ==============  ===========================  =======================  ========================================
 Reset           Kind                         Minimum length           Clears
 ==============  ===========================  =======================  ========================================
-``rst_n``       asynchronous, through a      3 ``core_clk`` cycles    all top ``core_clk`` registers, and
+``rst_n``       asynchronous, through a      5 ``core_clk`` cycles    all top ``core_clk`` registers, and
                 three-flop synchronizer                               sends the sequencer to off
 ``ring_rst_n``  synchronous to ``ring_clk``  1 ``ring_clk`` cycle     all ``ring_clk`` registers
 slice ``rst``   synchronous, from the        1 ``core_clk`` cycle     all slice registers
@@ -314,16 +314,23 @@ slice ``rst``   synchronous, from the        1 ``core_clk`` cycle     all slice 
 ==============  ===========================  =======================  ========================================
 
 No port accepts a transfer while the logic behind it is in reset, and the
-readies, ``rep_valid`` and ``pwr_off_ack`` are low then. After ``rst_n`` alone
+readies, ``rep_valid`` and ``pwr_off_ack`` are low then. The reset takes
+effect on the 4th or 5th ``core_clk`` edge after ``rst_n`` falls, and the
+5-cycle minimum closes every port before ``rst_n`` rises. Until that edge the
+ports work as before. Requests transferred then are dropped, and a record
+transferred then may be written or dropped, so a load cut by a core reset is
+sent again. After ``rst_n`` alone
 the bank contents and the ring's fields are kept, and with ``serve_enable``
 still set requests are accepted again within 270 ns of the end of the reset.
 After ``ring_rst_n`` alone the ring's fields return to their reset values,
 and the core refuses requests within 180 ns. A ring command in the first
 ``ring_clk`` cycle after ``ring_rst_n`` rises is taken.
 
-A core reset in mid-packet cuts the packet. The reply network must restart
-its framing on ``rst_n``, end the cut packet as aborted and take the next beat
-with ``rep_valid`` as beat 0 (interface specification, section 10). Requests
+A core reset in mid-packet cuts the packet. Beats transferred while ``rst_n``
+is low, at most on the first 5 edges after it falls, continue the packet in
+progress. The reply network must restart its framing when ``rst_n`` rises,
+end the cut packet as aborted and take the next beat with ``rep_valid`` as
+beat 0 (interface specification, section 10). Requests
 held in the block are dropped and must be sent again by the peers.
 
 7 Configuration ring

@@ -95,7 +95,8 @@ Port             Dir  Width  Reset  Meaning
 ``rep_data``     out  256    0      beat data, zero while ``rep_valid`` is low
 ``rep_mask``     out  16     0      beat mask, zero while ``rep_valid`` is low
 ``idle``         out  1      1      nothing is held in the slice
-``cfg_chip``     in   11     n/a    static, chip number for the header
+``cfg_chip``     in   11     n/a    chip number for the header, changes only while
+                                      the slice is idle and is sent no request
 ``cfg_slice``    in   3      n/a    static, tied per instance (0 to 7)
 ``scan_en``      in   1      n/a    scan enable and clock-gate test enable
 ``scan_in``      in   8      n/a    chain inputs
@@ -116,9 +117,16 @@ which forces it to 0 while ``iso_n`` is low.
 hold:
 
 * the core copy of ``serve_enable`` is valid and set (section 7),
+* the chip number that the slices put in the headers equals the core copy of
+  ``chip_id`` (section 4.2),
 * the power sequencer is in RUN and no power-down is pending (section 9),
 * every load credit is back and the load path is empty,
 * the port's skid register has room.
+
+The readies are registers loaded from the value that the copy takes on the
+same edge, so no request is transferred after the edge at which the copy
+clears ``serve_enable`` or changes ``chip_id``. A request transferred on that
+edge was accepted under the copy before it.
 
 Each port takes at most one request per cycle, and the two ports together
 deliver at most one request per cycle to any one slice.
@@ -128,8 +136,13 @@ deliver at most one request per cycle to any one slice.
 
 A request whose chip field equals ``chip_id`` is answered by a packet for its
 node, whose mask has the peer's bit set and whose beat 0 is transferred after
-the request. The header carries the pointer with the chip field equal to
-``chip_id``. Beat 0 carries the node record and beats 1 to 4 the child group
+the request. The header carries the pointer with the chip field equal to the
+``chip_id`` under which the request was accepted. The top keeps this number
+for the slices and moves it to a new core copy of ``chip_id`` only while no
+request is held in the top or in a slice, and no request is accepted until it
+has moved. Requests accepted under two chip numbers therefore never share a
+packet, and a change of ``chip_id`` or a ring reset leaves the pointers of the
+requests already accepted as they were asked for. Beat 0 carries the node record and beats 1 to 4 the child group
 that its ``first_child`` names, as loaded. A leaf gets beat 0 only.
 
 Several requests of one peer for one node can share one packet. For peer p and
@@ -171,12 +184,16 @@ An entry with no free reply slot             Waits, and keeps merging, until a s
 ``rep_ready`` low                            Grants stop when the output FIFO is full. The
                                              slices then fill their slots, tables and FIFOs,
                                              and the request readies fall. Nothing is lost.
-Packets of several slices ready at once      Whole packets in round-robin order. The order
-                                             between slices is free.
+Packets of several slices ready at once      Whole packets. The next packet starts at the
+                                             lowest waiting slice above the one last
+                                             started, wrapping round, so a slice with a
+                                             ready packet waits for at most one packet of
+                                             each other slice. Which slice starts is free.
 Chip field not equal to ``chip_id``          Accepted and discarded without a reply.
                                              ``foreign_seen`` is set. The field is
-                                             compared with ``chip_id`` on the edge the
-                                             request is accepted at its port.
+                                             compared on the edge the request is
+                                             accepted at its port, with the chip number
+                                             of section 4.2.
 A request for a node with a load pending     Cannot happen. Loads and requests never overlap
                                              (design review C3).
 Reserved bits 63 to 28 of a request          Ignored.
@@ -216,7 +233,11 @@ order below.
    accepted once the last record has reached its bank and the new value has
    reached the core, which ``serving`` = 1 shows.
 
-``chip_id`` is changed only while ``serve_enable`` is 0.
+``chip_id`` is changed only while ``serve_enable`` is 0, or by the write that
+sets ``serve_enable`` to 1. Both fields reach the core copy in one transfer, so
+every request accepted after that write is compared with the new ``chip_id``.
+After a change of ``chip_id`` requests are accepted once the packets for the
+requests accepted under the old one have left the slices (section 4.2).
 
 7 Configuration ring
 ====================
@@ -262,7 +283,9 @@ Offset  Width  Name              Reset  Access  Function
 
 A read of an RW field returns its shadow. The status bits pass through a
 two-flop synchronizer, so a capture shows the core state of up to 3
-``ring_clk`` edges earlier.
+``ring_clk`` edges earlier. ``ring_rst_n`` clears that synchronizer, so a
+capture on either of the two ``ring_clk`` edges after the reset edge reads
+``slices_up``, ``serving`` and ``foreign_seen`` as 0, whatever the core holds.
 
 7.3 Access sequences
 --------------------
@@ -307,7 +330,7 @@ The resets, their minimum lengths and what they clear are given below.
 ==============  ===============  ========================================================
 Reset           Minimum          Clears
 ==============  ===============  ========================================================
-``rst_n``       3 ``core_clk``   every top ``core_clk`` register, that is the skid
+``rst_n``       5 ``core_clk``   every top ``core_clk`` register, that is the skid
                 cycles           registers, route and credit counters, capture
                                  registers, length queues, arbiter, output FIFO, the
                                  core side of the ring transfer and its copy, and
@@ -321,15 +344,15 @@ slice ``rst``   1 ``core_clk``   every slice register, one edge after ``rst`` be
                                  holds it for 18 cycles.
 ==============  ===============  ========================================================
 
-``rst_n`` is asynchronous and enters through a three-flop synchronizer. A low
-level of 3 cycles spans 3 edges, and at most one of them can fall within the
-setup and hold window of a transition, so the first flop takes it cleanly at
-least twice from any phase. The internal reset is then asserted for at least 2
-cycles, and every top register, having a synchronous reset, is cleared on the
-first of them. The slices need nothing
-more from ``rst_n``, because the sequencer holds them in reset from OFF. The
-reset takes effect 4 or 5 edges after ``rst_n`` falls and ends 4 or 5 edges
-after it rises.
+``rst_n`` is asynchronous and enters through a three-flop synchronizer. The
+first flop takes the fall on the first or, within its setup and hold window,
+the second edge after it, so the internal reset takes effect on the 4th or 5th
+edge after ``rst_n`` falls and ends 4 or 5 edges after it rises. The readies,
+``load_ready`` and ``rep_valid`` are registers with a synchronous reset and
+are low from the edge at which the reset takes effect. The minimum of 5
+cycles keeps ``rst_n`` low until that edge, so every port is closed before
+``rst_n`` rises. The slices need nothing more from ``rst_n``, because the
+sequencer holds them in reset from OFF.
 
 ``ring_rst_n`` is a synchronous input with the 5 ns budget of the ring ports.
 Low at one rising edge, it resets every ``ring_clk`` register on that edge.
@@ -350,6 +373,13 @@ No port accepts a transfer while the logic behind it is in reset. Every ready,
 or load because its credits are held at full and its outputs are clamped. While
 ``ring_rst_n`` is low the ring ignores every command.
 
+From the fall of ``rst_n`` until the reset takes effect the ports work as
+before. Requests transferred on these edges are dropped with the others. A
+record transferred on them and not yet written to its bank when the reset takes
+effect may be written or dropped, and every other record keeps its value, so a
+load cut by a core reset is sent again. Reply beats transferred on them
+continue the packet in progress (section 10).
+
 A reset of ``rst_n`` alone drops every request and packet in the top and the
 slices. A packet that was partly sent is cut (section 10). The ring keeps its
 shadows. The core copy of the shadows counts as valid only after its second
@@ -357,7 +387,7 @@ capture since the reset, so that it reflects the shadows as they are after the
 reset. The SRAM contents are kept. With ``serve_enable`` still set, requests are
 accepted again once the sequencer has passed UP_HOLD and UP_UNCLAMP into RUN
 and the copy is valid, within 3 rounds (270 ns) of the end of the reset. A
-request offered in the first cycle after the reset waits until then.
+request offered in the first cycle after ``rst_n`` rises waits until then.
 
 A reset of ``ring_rst_n`` alone returns every field to its reset value. The
 core keeps serving with its copy until the next round delivers the reset
@@ -420,6 +450,9 @@ A power-up takes the steps below.
 
 A core reset cuts a packet whose beats have partly left. The remaining beats
 are never sent, and the requests that the top held are dropped, so the peers
-send them again. The reply network must restart its framing on ``rst_n``. It
-ends the cut packet as aborted, and it takes the next beat with ``rep_valid``
-after the reset as beat 0 of a new packet (design review C4).
+send them again. Beats can still be transferred on the first 4 edges after
+``rst_n`` falls, and on the 5th when the synchronizer takes the fall late.
+They continue the packet in progress. ``rep_valid`` is then low until the
+reset ends. The reply network must restart its framing when ``rst_n`` rises.
+It ends the cut packet as aborted, and it takes the next beat with
+``rep_valid`` as beat 0 of a new packet (design review C4).

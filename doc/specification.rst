@@ -216,9 +216,14 @@ Unit                  Instance                Function
 ====================  ======================  =============================================
 
 Each request port has a 2-entry skid register whose ready comes from a
-register. The chip field is compared with ``chip_id`` and the slice is decoded
+register, loaded from the value that the ring's core copy takes on the same
+edge. The chip field is compared with ``serve_chip`` and the slice is decoded
 as the request is written into the skid register, so the path to the slices
-starts from a registered one-hot target. The route sends each request on that
+starts from a registered one-hot target. ``serve_chip`` drives every slice's
+``cfg_chip``. It takes the core copy of ``chip_id`` only while the skid
+registers are empty, every request credit is back, no request has gone to a
+slice for 7 edges and the slices are idle or in reset, and the readies stay
+low while it differs from the copy. The route sends each request on that
 slice's credit. Both ports can send to
 different slices in the same cycle.
 
@@ -380,31 +385,33 @@ the flops are the reply slots (6 x 9 x 128 = 6,912). The outline is rounded to
 1.8 points above 56% at the estimate. ``REPLY_DEPTH`` sets the final figure
 (section 11), and the routed utilization is measured by the flow.
 
-The banks stand along the south edge in two facing pairs, each with its pins
-toward a logic channel. Their x positions are given below, with all banks at
-y = 0 and a 2 um placement keep-out around each.
+The banks stand on the south core edge in two facing pairs, each with its pins
+toward a logic channel. Their placed x positions are given below, with all
+banks at y = 1.35 um and a 2 um placement keep-out around each.
 
 =========  ===========  ===========  ================================
 Bank       x (um)       Orientation  Pins face
 =========  ===========  ===========  ================================
-u_bank0    10.00        MY           east, channel A
-u_bank1    46.72        R0           west, channel A
-u_bank2    76.56        MY           east, channel B
-u_bank3    113.28       R0           west, channel B
+u_bank0    1.35         MY           east, channel A
+u_bank1    51.28        R0           west, channel A
+u_bank2    72.00        MY           east, channel B
+u_bank3    121.93       R0           west, channel B
 =========  ===========  ===========  ================================
 
-The row is symmetric about x = 70 um, with 10 um margins, two 20 um channels
-and a 13.12 um gap between the pairs (10 + 4 x 16.72 + 2 x 20 + 13.12 + 10 =
-140). A bank has 267 pins on M4 along its pin edge. The 534 nets of a pair turn
-north in its channel, where 20 um holds 555 M3 tracks and 354 free M5 tracks
-(85% of 416), so the channel is about 60% used. The address, write and read
-registers of each pair sit in its channel.
+``u_bank0`` stands on the west core edge and ``u_bank3`` against the east one.
+``u_bank1`` and ``u_bank2`` stand back to back at the centre, one double
+keep-out (4 um) apart, so the row is symmetric about x = 70 um. Each channel
+is then (137.3 - 4 x 16.72 - 4) / 2 = 33.21 um wide. A bank has 267 pins on M4
+along its pin edge. The 534 nets of a pair turn north in its channel, where
+33.21 um holds 922 M3 tracks and about 590 free M5 tracks (85% of 692), so the
+channel is about 35% used. The address, write and read registers of each pair
+sit in its channel.
 
 The 56 um band above the banks holds the combining table and arbiter at the
 centre and the reply slots, output registers and edge FIFOs toward the north
-edge. All 466 pins other than the supplies are on M5 along the north edge,
-with ``rep_`` at the centre above the output register, request and load pins to
-the west and the rest to the east. The slice routes on M1 to M6.
+edge. All 466 pins other than the supplies are on M5 along the north edge, from
+west to east as load, request, control (with ``core_clk`` at the centre of the
+edge), reply and scan. The slice routes on M1 to M6.
 
 7.2 Top
 -------
@@ -457,9 +464,10 @@ Pins                           Edge     Placement
 ``rep_``                       north    centre, on either side of ``core_clk``
 ``req0_``, ``req1_``           north    west and east of ``rep_``
 ``load_``                      west     centre of the edge
-``scan_``                      south    west of centre
-``ring_``, ``ring_clk``        south    centre
-``rst_n``, ``pwr_``            south    east of centre
+``rst_n``                      south    westmost
+``ring_clk``, ``ring_``        south    after ``rst_n``
+``pwr_``                       south    after ``ring_``
+``scan_``                      south    eastmost
 =============================  =======  =====================================
 
 North and south pins are on M5, and west pins on M4.
