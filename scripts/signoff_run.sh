@@ -72,7 +72,10 @@ run_scripts() {
 }
 
 # ---------------------------------------------------------------- slice
-step slice_flow make -C flow slice-eco slice-views || { echo "make signoff: the slice flow failed"; exit 1; }
+# The views' source is chosen when make reads its rules, so the views are
+# made in a second make, once the routed slice exists.
+step slice_flow bash -c "make -C flow slice-eco && make -C flow slice-views" ||
+  { echo "make signoff: the slice flow failed"; exit 1; }
 
 # ---------------------------------------------------------------- top beside slice sign-off
 step top_flow make -C flow top-eco top-views &
