@@ -137,13 +137,14 @@ deliver at most one request per cycle to any one slice.
 A request whose chip field equals ``chip_id`` is answered by a packet for its
 node, whose mask has the peer's bit set and whose beat 0 is transferred after
 the request. The header carries the pointer with the chip field equal to the
-``chip_id`` under which the request was accepted. The top keeps this number
-for the slices and moves it to a new core copy of ``chip_id`` only while no
-request is held in the top or in a slice, and no request is accepted until it
-has moved. Requests accepted under two chip numbers therefore never share a
-packet, and a change of ``chip_id`` or a ring reset leaves the pointers of the
-requests already accepted as they were asked for. Beat 0 carries the node record and beats 1 to 4 the child group
-that its ``first_child`` names, as loaded. A leaf gets beat 0 only.
+``chip_id`` under which the request was accepted. The top keeps this number for
+the slices and moves it to a new core copy of ``chip_id`` only while no request
+is held in the top or in a slice, and no request is accepted until it has
+moved. Requests accepted under two chip numbers therefore never share a packet,
+and a change of ``chip_id`` or a ring reset leaves the pointers of the requests
+already accepted as they were asked for. Beat 0 carries the node record and
+beats 1 to 4 the child group that its ``first_child`` names, as loaded. A leaf
+gets beat 0 only.
 
 Several requests of one peer for one node can share one packet. For peer p and
 node N, the k-th packet for N with bit p leaves after the k-th request of p for

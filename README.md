@@ -93,11 +93,21 @@ spare. A stopped run resumes from its saved stages: `make signoff` again
 reuses every flow stage whose inputs kept their content
 (`scripts/stage_stamps.py`) and runs the views, sign-off and scripts again.
 
-The RTL is frozen at commit f6fed17 and has changed twice since, at 8d3b7bc
-(reply merge by column, for finding L1) and at c5ece0e (the sequencer's
-state register kept out of Yosys's FSM recoding, so that the netlist can be
-compared with the RTL register by register; no change of behaviour). A later RTL change needs a reason
-from a report, a review or a failing test.
+The RTL is frozen at commit f6fed17 and has changed three times since: at
+8d3b7bc (reply merge by column, for finding L1), at c5ece0e (the
+sequencer's state register kept out of Yosys's FSM recoding, so that the
+netlist can be compared with the RTL register by register; no change of
+behaviour) and at cc374dc, for three failing bench tests. There the top
+keeps the chip number of its replies (`serve_chip`) until no request is
+held, and loads the request readies from the ring copy's next value, so
+replies carry the chip their requests were accepted under and no request
+is taken after the edge at which the copy clears `serve_enable`
+(interface specification, sections 4.1 and 4.2). The slice's RTL is
+unchanged. The minimum length of `rst_n` is now 5 `core_clk` cycles
+(interface specification, section 8.1), the length at which the
+synchronizer closes every port before `rst_n` rises; at the former 3
+cycles a request offered as `rst_n` rose was taken and then lost. A later
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -282,6 +292,15 @@ floorplan's long nets, and no saving was measured for them.
   top netlists and the isolation instances against the clamps.
 - Verilator 5.046 reuses a class field read before a method call that changes
   it; the testbench avoids that pattern, and the comments say where.
+- The bench's twelve runs are the most that sign-off's design check allows,
+  so `+test` takes several names joined by commas, and `reply_chip`,
+  `serve_refusal` and `reset_entry` run after `ring` and `resets` in the same
+  simulation. The bench cannot see the core copy of the ring fields, so the
+  tests judge each reply against the chip of the last two rounds, and the
+  write of `serve_enable` = 0 with `chip_id` unchanged cannot show a late
+  transfer (the late request is answered correctly); the same write with a
+  new `chip_id` and the ring reset do. Requests for one node under two chip
+  numbers meeting in one table entry are not driven.
 
 ## Tools
 
