@@ -49,7 +49,7 @@
       "+test=ring,reply_chip,serve_refusal",
       "+test=resets,reset_entry",
       "+test=power",
-      "+test=order",
+      "+test=order,chip_switch",
       "+test=random +seed=7",
       "+test=random +seed=3"
     ]

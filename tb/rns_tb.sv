@@ -206,6 +206,9 @@ module rns_tb;
   longint load_taken_edge   = -100;
   bit     load_early_seen   = 1'b0;
 
+  // last edge with a request ready high
+  longint ready_edge        = -100;
+
   // reply receiver
   bit     receiving         = 1'b0;
   int     beat_number       = 0;
@@ -645,6 +648,8 @@ module rns_tb;
       port_taken_edge[1] = edge_count;
     if (load_transfer)
       load_taken_edge = edge_count;
+    if (req0_ready || req1_ready)
+      ready_edge = edge_count;
 
     // every output known once reset has acted
     if (started && !busy && $isunknown({req0_ready, req1_ready, rep_valid, rep_data, rep_mask,
@@ -2368,6 +2373,114 @@ module rns_tb;
     end
   endtask
 
+  // ------------------------------------------------------------------ chip switch
+
+  // Gaps aimed at, from the copy edge itself up to this many edges before it
+  localparam int SWITCH_GAPS = 6;
+
+  task automatic await_readies(string when);
+    int waited;
+    waited = 0;
+    while (!(req0_ready && req1_ready) && waited < 400) begin
+      tick();
+      waited++;
+    end
+    if (!(req0_ready && req1_ready))
+      fail($sformatf("%s: the request readies did not rise again", when));
+  endtask
+
+  // One lone request of chip served on an idle server, offered offset edges
+  // after a ring reset (kind 0) or a write of serve_enable 0 with chip_id
+  // other (kind 1). The readies fall on the copy edge, so reach returns the
+  // edges from the command to the copy edge and gap those from the transfer
+  // to the copy edge, -1 when the request came too late to be taken.
+  task automatic switch_round(int kind, int port, int offset, logic [CHIP_W-1:0] served,
+                              logic [CHIP_W-1:0] other, output int reach, output int gap);
+    int     node;
+    int     waited;
+    longint command_edge;
+    longint taken_before;
+    longint packets_before;
+    string  when;
+
+    node           = stored.walkable[source.below(stored.walkable.size())];
+    taken_before   = port_taken_edge[port];
+    packets_before = packets_seen;
+    when = $sformatf("request of chip %h on port %0d, %0d edges after %s", served, port, offset,
+                     kind == 0 ? "a ring reset" : $sformatf("chip_id %h was written", other));
+
+    if (kind == 0)
+      ring_reset_pulse();
+    else
+      ring_write(1'b0, other);
+    command_edge = edge_count;
+    send_word(port, request_word(source.below(PEERS), served, node / SLICE_RECORDS, node % SLICE_RECORDS,
+                                 source), command_edge + offset);
+
+    // offer until the readies have fallen
+    waited = 0;
+    while ((req0_ready || req1_ready || edge_count < command_edge + offset + 2) && waited < 400) begin
+      tick();
+      waited++;
+    end
+    withdraw_all = 1'b1;
+    wait_edges(2);
+    withdraw_all = 1'b0;
+    drain(when, 600);
+
+    reach = int'(ready_edge - command_edge);
+    gap   = port_taken_edge[port] != taken_before ? int'(ready_edge - port_taken_edge[port]) : -1;
+    if (packets_seen - packets_before != (gap >= 0 ? 1 : 0))
+      fail($sformatf("%s: %0d packets, %0d expected", when, packets_seen - packets_before,
+                     gap >= 0 ? 1 : 0));
+    note($sformatf("%s: copy edge %0d edges after the command, request %0d edges before it", when, reach,
+                   gap));
+
+    // serve again under the old chip
+    ring_write(1'b1, served);
+    await_readies(when);
+  endtask
+
+  // The copy edge sits at a fixed distance from the command as long as each
+  // round starts from the rise of the readies, so every round is aimed from
+  // the distance seen in the round before and tried again if it moved.
+  task automatic switch_pass(int kind, logic [CHIP_W-1:0] served, output int reach);
+    int gap;
+    int tries;
+
+    switch_round(kind, 0, 2, served, served ^ CHIP_W'(1 + source.below(2046)), reach, gap);
+    for (int target = 0; target < SWITCH_GAPS; target++)
+      for (int port = 0; port < 2; port++) begin
+        tries = 0;
+        do begin
+          switch_round(kind, port, reach - target, served, served ^ CHIP_W'(1 + source.below(2046)), reach,
+                       gap);
+          tries++;
+        end while (gap != target && tries < 3);
+        if (gap != target)
+          fail($sformatf("bench: %s: no request on port %0d taken %0d edges before the copy edge",
+                         kind == 0 ? "ring reset" : "chip_id write", port, target));
+      end
+  endtask
+
+  task automatic run_chip_switch();
+    logic [CHIP_W-1:0] served;
+    int                reach [2];
+
+    if (!checks_on)
+      bring_up(2);
+    drain("chip switch");
+    served = chip == '0 ? chip_choice : chip;
+    if (!serve_shadow || chip != served)
+      serve_as(served);
+    await_readies("chip switch");
+
+    for (int kind = 0; kind < 2; kind++)
+      switch_pass(kind, served, reach[kind]);
+    $display("chip switch: copy edge %0d edges after a ring reset and %0d after a chip_id write",
+             reach[0], reach[1]);
+  endtask
+
   // ------------------------------------------------------------------ reset entry
 
   // request offered as rst_n rises
@@ -2524,6 +2637,7 @@ module rns_tb;
       "reply_chip":    return 40000.0;
       "serve_refusal": return 60000.0;
       "reset_entry":   return 40000.0;
+      "chip_switch":   return 40000.0;
       default:         return -1.0;
     endcase
   endfunction
@@ -2608,6 +2722,7 @@ module rns_tb;
         "reply_chip":    run_reply_chip();
         "serve_refusal": run_serve_refusal();
         "reset_entry":   run_reset_entry();
+        "chip_switch":   run_chip_switch();
         default: ;
       endcase
       if (tests.size() > 1)
