@@ -180,15 +180,27 @@ if {$pass >= 2} {
     if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
       continue
     }
+    # A top-level output port is named bare; its net's driver is taken from
+    # the database
+    set named {}
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     }
-    if {$pin eq ""} {
-      error "final_eco.tcl: slew report names $name, which is no pin"
+    if {$pin ne ""} {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        lappend named [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      }
+    } elseif {[set bterm [[ord::get_db_block] findBTerm $name]] ne "NULL" && [$bterm getNet] ne "NULL"} {
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend named [$iterm getInst]
+        }
+      }
+    } else {
+      error "final_eco.tcl: slew report names $name, which is no pin or port"
     }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    foreach inst $named {
       if {[lsearch -exact $drivers $inst] < 0} {
         lappend drivers $inst
         if {[dict exists $swaps $inst] || [flavour $inst 1] eq ""} {
