@@ -402,4 +402,9 @@ if {[llength $failed] || [llength $absent]} {
   fail "sessions not run or failed: [join [lsort -unique [concat $failed $absent]] {, }]"
 }
 puts "FLAT TIMING DONE: $rows items, $violated VIOLATED"
+
+# On the views the rows are compared with flat timing, not judged
+if {$violated && [setting RNS_SLICE_VIEWS] eq ""} {
+  fail "$violated of $rows items violated"
+}
 exit 0
