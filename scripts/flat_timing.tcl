@@ -404,7 +404,7 @@ if {[llength $failed] || [llength $absent]} {
 puts "FLAT TIMING DONE: $rows items, $violated VIOLATED"
 
 # On the views the rows are compared with flat timing, not judged
-if {$violated && [setting RNS_SLICE_VIEWS] eq ""} {
+if {$violated && !([info exists ::env(RNS_SLICE_VIEWS)] && $::env(RNS_SLICE_VIEWS) ne "")} {
   fail "$violated of $rows items violated"
 }
 exit 0
