@@ -407,3 +407,25 @@ banks.
      - clean (422 windows); 0 router violations; IR ``VDD`` 1.55%; SIGNOFF FAIL inside ``make signoff`` on the stale pending row alone, then SIGNOFF PASS (29 checks) run again; flat timing met
      - 5,091
      - ``c2_closure.rst``
+   * - C3 slice
+     - rns_slice
+     - fresh clone, empty ``build/``: slice flow at b889f94, ``make signoff`` at 6621d56 (slice inputs unchanged, every stage reused); top RTL change at cc374dc
+     - GDS; full sign-off; release run
+     - +3.7 (sign-off)
+     - 0 (sign-off)
+     - +3.9 (sign-off)
+     - 0
+     - clean (40 windows); 0 router violations; SIGNOFF PASS, and SIGNOFF PASS with ``--release``; views equal C2's
+     - 5,095
+     - ``c3_closure.rst``
+   * - C3 top
+     - rns_top
+     - same clone; top from synthesis with the RTL of cc374dc; Vt-swap pass 2 stopped on a port in the slew report, passes 2 to 4 run again with 4b36696's mend
+     - GDS; full sign-off
+     - -128.7 (sign-off)
+     - -529.8 (sign-off, ``func`` SS)
+     - +8.5 (sign-off)
+     - 0
+     - clean (422 windows); 0 router violations; IR ``VDD`` 1.57%; SIGNOFF FAIL on setup (scan hop into ``u_slice4``, ``load_valid`` into ``u_slice3`` in ``func_off``) and on the slew at ``scan_out[7]``; flat timing 3 of 18 items violated
+     - 5,084
+     - ``c3_closure.rst``

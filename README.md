@@ -16,82 +16,57 @@ The design is built in ASAP7 with OpenROAD-flow-scripts as eight hardened
 0.63 V, 100 C. The specification is [doc/specification.rst](doc/specification.rst),
 the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-<img src="runs/rns_top_c2_route.png" width="480" alt="routed top">
+<img src="runs/rns_top_c3_route.png" width="480" alt="routed top">
 
-*The routed top of run C2 with the eight slices merged, metal layers only
+*The routed top of run C3 with the eight slices merged, metal layers only
 (`flow/scripts/gds_image.py`): two rows of four slices, the 12 um channels
 between them and the north band with the reply merge, the ring and the
 sequencer.*
 
 ## Status
 
-Both levels pass sign-off in the run of record, C2, with one own check
-open. The design is not signed off on that check (the slice timing views
-against flat timing, `view_timing` in `signoff/pending`, after three
-attempts), and release 1.0 is not made.
+Run C3 is the run of record. It rebuilt both levels after the top's RTL
+change at cc374dc (the chip number of the replies and the request
+readies), in a fresh clone with an empty `build/`. The slice passes
+sign-off. The top does not: C3's layout misses setup by 128.7 ps on the
+scan hop into `u_slice4` in `func` and by 6.9 ps on `load_valid` into
+`u_slice3` in `func_off` (both at SS), and `scan_out[7]` has a 357.3 ps
+slew against 320 ps. C2's layout met all three before the RTL change, and
+the mend is an ECO on C3's routed top. The design is also not signed off
+on the slice timing views against flat timing (`view_timing` in
+`signoff/pending`, after three attempts), and release 1.0 is not made.
+Record: [runs/c3_closure.rst](runs/c3_closure.rst).
 
-C2 is one `make signoff` in the clean clone of run C1 (a fresh clone with
-an empty `build/`, commit 27a3080), brought to commit 5cb8a53, whose only
-change to the flow is two more `VDD` straps on M9 in the top's west margin
-at the floorplan stage. Every slice stage was reused; the top was rebuilt
-from its floorplan to GDS and signed off in full. Record:
-[runs/c2_closure.rst](runs/c2_closure.rst).
+C3 is not one uninterrupted `make signoff`. The slice's flow ran first in
+the clone at b889f94. The clone was then brought to 6621d56, whose slice
+inputs are the same files, and `make signoff` ran from there. It reused
+every slice stage and built the top from synthesis. It stopped in the
+top's second Vt-swap pass on a script error (a slew violation at the port
+`scan_out[7]`, which the pass looked up as a cell pin). The pass was mended
+(4b36696), and the top's last stage was run on from that pass by hand with
+the recipe's own commands. The top's sign-off and the own scripts then ran
+as `make signoff` runs them. The first nine-chain scan shift stopped at once
+on a race with its fault over the netlist copy (mended at cfe53fd) and was
+run again alone. Flat timing reported three violated items and still
+passed. It now fails on a violated item (76a7ee8) and was run again.
 
-- Slice `rns_slice`: **SIGNOFF PASS**, 28 checks, none pending (C2; every
-  figure as in C1 and S12): setup +3.7 ps at SS, hold +3.9 ps at FF, IR
-  `VDD` 0.26% and `VSS` 0.45%, DRC, LVS and routing clean, die area
-  19,600 um2 (goal met). Excerpt:
-  [runs/rns_slice_signoff_c2.txt](runs/rns_slice_signoff_c2.txt).
-- Top `rns_top`: **SIGNOFF PASS**, 29 checks, none pending, on C2's layout
-  (run again at 23d603c, 3,530 s, after `make signoff`'s own top sign-off
-  had failed only on the stale pending row, below). Setup +13.7 ps at SS,
-  +190.4 ps at TT, +282.4 ps at FF, TNS 0 in every mode; hold +12.3,
-  +12.5 and +9.6 ps; port skew 18.0, 23.7 and 27.7 ps; IR `VDD` 1.55%
-  (C1: 1.83%, over 1.8%), `VDDS` 1.35%, `VSS` 1.18%; DRC clean on the
-  tool's 422 windows, LVS and routing clean; die area 210,800 um2 (goal
-  met); power 154.4 mW. Excerpt:
-  [runs/rns_top_signoff_c2.txt](runs/rns_top_signoff_c2.txt). Sign-off's
-  lock check is not applicable in the clone, which lies outside the
-  project's folder; `signoff lock` passes in the project.
-- `make signoff` itself ended in MAKE SIGNOFF FAIL
-  ([runs/c2_make_signoff_summary.txt](runs/c2_make_signoff_summary.txt)):
-  its top sign-off failed on the pending row of the `VDD` drop, which the
-  new grid had made stale ("nothing fails under the pending row"), and the
-  view check failed as pending. Every other script passed, the IR split
-  included. The row was removed during the run (23d603c) and the top's
-  sign-off was run again in full on the same layout (above).
-- The slice timing views carry the slice's OCV and the input slew (runs V1
-  to V3, [runs/v1_v3_slice_views.rst](runs/v1_v3_slice_views.rst)). On C2's
-  layout top timing on the views agrees with flat timing within 2.3 ps on
-  every setup path into a slice; 19 of 240 rows, each with more than 100 ps
-  of slack, are optimistic by more than 5 ps (worst +18.4 ps, hold). A
-  Liberty arc holds one delay for setup and hold.
-
-`make signoff` is the run of record. It fails unless both levels give
-SIGNOFF PASS and every own script passes, and it writes one summary with
-each step's wall time. C2's steps, at 8 flow threads and beside each other
-where the table says so:
-
-| Step | Wall time | Beside | Result |
-|---|---|---|---|
-| slice flow (every stage reused), slice views in three sessions | 499 s | | pass |
-| slice sign-off, `-j 4` | 960 s | top flow | SIGNOFF PASS, 28 checks |
-| top synthesis, floorplan with the new straps, placement | 5 minutes | slice sign-off | pass |
-| top clock tree | 7.5 minutes | | pass |
-| top global route and repair | 86 minutes | | 0 overflow |
-| top detailed route | 22 minutes | | 2 router violations |
-| top finish, route ECO and route fix, Vt-swap passes, GDS, views | 57 minutes | | 0 violations; 13, 4 and 0 swaps; flow setup WNS 0 |
-| top flow in all | 10,664 s | | pass |
-| top sign-off, `-j 6` | 2,968 s | own scripts | SIGNOFF FAIL on the stale pending row alone (`VDD` 1.55% passes) |
-| own scripts, four chains | 2,617 s for the longest (IR split and its faults) | top sign-off | all pass but the view check (pending) |
-| top sign-off again, `-j 5`, pending row removed | 3,530 s | | SIGNOFF PASS, 29 checks ([runs/rns_top_signoff_c2.txt](runs/rns_top_signoff_c2.txt)) |
-
-C2 took about 4 hours from its start (01:04) to its summary (05:02). A run
-from an empty `build/` adds the slice's flow (2,906 s in C1): about 5 hours
-in all, within a six-hour window on this 15-core machine with little to
-spare. A stopped run resumes from its saved stages: `make signoff` again
-reuses every flow stage whose inputs kept their content
-(`scripts/stage_stamps.py`) and runs the views, sign-off and scripts again.
+- Slice `rns_slice`: **SIGNOFF PASS**, 28 checks, none pending, and the
+  release run (`--release`) passes too (C3, every figure as in C2 and
+  S12). Setup +3.7 ps at SS, hold +3.9 ps at FF, IR `VDD` 0.26% and `VSS`
+  0.45%, DRC, LVS and routing clean, die area 19,600 um2 (goal met).
+  Excerpts: [runs/rns_slice_signoff_c3.txt](runs/rns_slice_signoff_c3.txt),
+  [runs/rns_slice_release_c3.txt](runs/rns_slice_release_c3.txt).
+- Top `rns_top`: **SIGNOFF FAIL** (C3, 2,871 s), 26 checks passed, `slack`, `electrical` and `record` failed (the last because the setup slack and the excepted endpoints, 120 against 108, moved from T19's record). Setup misses as
+  above, with 8 of 10,428 endpoints in `func` (all eight chains' hop from
+  `u_clamp3` to `u_slice4`, launched by `u_pwr_seq/iso_n[3]` through the
+  scan-out clamp enable) and 1 of 8,140 in `func_off`. Hold is met (+8.5 ps at FF,
+  +13.4 ps at SS), IR `VDD` 1.57%, `VDDS` 1.35%, `VSS` 1.18% (limit 1.8%), LVS and
+  routing clean, DRC clean on the tool's 422 windows, port skew 24.1, 14.0
+  and 22.9 ps at SS, TT and FF, power 154.4 mW, die area 210,800 um2 (goal met). Excerpt:
+  [runs/rns_top_signoff_c3.txt](runs/rns_top_signoff_c3.txt).
+- The slice timing views against flat timing: 14 of 240 rows optimistic by
+  more than 5 ps on C3's layout (worst +18.2 ps, hold into `u_slice7`),
+  against 19 rows on C2's.
 
 The RTL is frozen at commit f6fed17 and has changed three times since: at
 8d3b7bc (reply merge by column, for finding L1), at c5ece0e (the
@@ -122,8 +97,8 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 |---|---|---|---|
 | Reply throughput, hot-node workload | at least 0.98 beat/cycle | 1.00 | sign-off bench |
 | Uncontended latency, request to first beat | at most 12 cycles | 11 | sign-off bench |
-| Coverage, lines and branches over the bench runs | at least 90% each | pass, no exclusion (98.6% and 97.3% at 8be2f7a) | `signoff --only coverage`, CI of e88bed2 |
-| Mutants, both levels | the specification's counts | pass | CI of e88bed2 |
+| Coverage, lines and branches over the bench runs | at least 90% each | pass, no exclusion: top 98.63% and 97.39%, slice 98.50% and 96.67% | sign-off, C3 |
+| Mutants, both levels | the specification's counts | pass: top 28 of 30 (control 19 of 20), slice 29 of 30 (control 18 of 20) | sign-off, C3 |
 | Slice setup, SS, 5% OCV, 30 ps, both modes | WNS 0 | +3.7 ps (func), +2.6 ns (shift) | sign-off, S11 and S12 |
 | Slice hold, every corner | 0 | +3.9 ps (FF) | sign-off, S11 and S12 |
 | Slice port-register skew | within 62.5 ps of the mean | met | sign-off, S11 |
@@ -138,51 +113,57 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 | Slice clock latency at SS | | 361 to 456 ps, mean 404 ps | `make targets-report`, S11 |
 | Top global route | no overflow | 0 in 8 minutes (T14: 0 in 9) | T15 |
 | Top hold after the tree | 0 | +5.0 ps with 1,082 buffers on 392 endpoints (flow, placement parasitics; T14 651 on 869) | T15 |
-| Top setup, hold at sign-off | 0 | met at every corner in every mode: setup +13.7 ps at SS (`func`), hold +9.6 ps at FF, TNS 0; T19 +26.7 and +8.1 ps | sign-off, C2 |
-| Top slew, capacitance at sign-off | Liberty and SDC limits | met at every corner, worst slew 291.5 ps at SS (`wire12018/A`), worst capacitance 15.9 fF at FF (T15: 11 pins over, worst 692.8 ps, after the route ECO had moved the north-row crossings off M7) | sign-off, T19 final |
-| Top IR drop at sign-off, own share | 1.8% per rail | `VDD` 1.55% (10.8 mV at `clkbuf_3_4_0_clkregion_west_net`, west margin), `VDDS` 1.35%, `VSS` 1.18%, with the specification's bump plan (40 `VDDS`, 38 `VSS`, 6 `VDD` bumps); C1 read `VDD` 1.83% before the west margin's new straps ([runs/rns_top_c2_ir_vdd.png](runs/rns_top_c2_ir_vdd.png), [runs/rns_top_c1_ir_vdd.png](runs/rns_top_c1_ir_vdd.png)) | sign-off, C2 |
-| Top LVS, routing | clean | LVS pass (0 of 36,296 nets open); 0 router violations | sign-off, C2 |
-| Top DRC | clean | clean on 422 of 2,108 windows (the tool's sample) | sign-off, C2 |
-| Top power at the workload | | 154.4 mW (T19: 154.3) | sign-off, C2 |
-| Top SLVT share | at most 25% | 13.67% of cells, 12.06% of area | `make targets-report`, C2 |
-| Top clock balanced to slice latency (R7) | within 62 ps of the mean | port skew 18.0 ps at SS, 23.7 ps at TT, 27.7 ps at FF (T19: 39.0 ps at SS; T14: 74.6 ps) | sign-off, C2 |
+| Top setup, hold at sign-off | 0 | missed at SS: setup -128.7 ps in `func` (8 endpoints, the scan hop from `u_clamp3` to `u_slice4`) and -6.9 ps in `func_off` (`load_valid` into `u_slice3`), TNS -529.8 and -6.9 ps; met at TT and FF; hold met, +8.5 ps at FF. C2 met everywhere (+13.7 ps at SS) | sign-off, C3 |
+| Top slew, capacitance at sign-off | Liberty and SDC limits | slew missed at `scan_out[7]`: 357.3 ps at SS, 341.8 at TT, 333.3 at FF (limit 320); capacitance met. C2: met, worst slew 291.5 ps | sign-off, C3 |
+| Top IR drop at sign-off, own share | 1.8% per rail | `VDD` 1.57% (11.0 mV at `place10428`, west margin), `VDDS` 1.35%, `VSS` 1.18%, with the specification's bump plan; C2 `VDD` 1.55%, C1 1.83% before the west margin's straps ([runs/rns_top_c3_ir_vdd.png](runs/rns_top_c3_ir_vdd.png), [runs/rns_top_c1_ir_vdd.png](runs/rns_top_c1_ir_vdd.png)) | sign-off, C3 |
+| Top LVS, routing | clean | LVS pass (0 of 36,000 nets open); 0 router violations | sign-off, C3 |
+| Top DRC | clean | clean on 422 of 2,108 windows (the tool's sample) | sign-off, C3 |
+| Top power at the workload | | 154.4 mW (C2: 154.4) | sign-off, C3 |
+| Top SLVT share | at most 25% | 13.84% of cells, 12.35% of area | `make targets-report`, C3 |
+| Top clock balanced to slice latency (R7) | within 62 ps of the mean | port skew 24.1 ps at SS, 14.0 ps at TT, 22.9 ps at FF (C2: 18.0, 23.7, 27.7) | sign-off, C3 |
 | Scan shift, slice | every chain | 8 of 8 chains, 7,422 flops | `make checks`, S11 |
-| Scan shift, nine top chains | every chain | 9 of 9, 63,876 flops, 8,300 cycles on the final netlists (1,551 s); the planted `iso_n`-only clamp fails (1,614 s) | `make check-scan-top`, C2 |
-| Slice outputs clamped | every one | 2,288 of 2,288 on the final netlists; the bypassed clamp fails (2,287 of 2,288) | `make check-clamps`, C2 ([runs/c2_release_checks.txt](runs/c2_release_checks.txt)) |
+| Scan shift, nine top chains | every chain | 9 of 9, 63,890 flops, 8,302 cycles on the final netlists (1,774 s, run again alone after the copy race); the planted `iso_n`-only clamp fails (1,813 s) | `make check-scan-top`, C3 |
+| Slice outputs clamped | every one | 2,288 of 2,288 on the final netlists; the bypassed clamp fails (2,287 of 2,288) | `make check-clamps`, C3 ([runs/c3_release_checks.txt](runs/c3_release_checks.txt)) |
 | Four-state, slice reset | control outputs known | pass on the routed slice | `make checks`, S11 |
-| Four-state, top power cycle | top outputs known, served after | pass on the final netlists of both levels (7 reply beats correct); the open clamp fails | `make check-four-state`, C2 ([runs/c2_release_checks.txt](runs/c2_release_checks.txt)) |
-| Flat timing across both levels | met | met in every mode and corner (18 items): setup +15.2 ps (SS, `u_load_route/head_q[8]` into `u_slice3`), hold +3.9 ps (FF); T19: setup +10.9 ps; the planted faults fail | `make flat-timing`, C2 |
-| Slice views against flat timing | views within 5 ps of flat timing, or pessimistic | 19 of 240 rows optimistic by more than 5 ps, worst +18.4 ps hold (292 ps slack) and +10.1 ps setup (373 ps slack); setup into the slices within 2.3 ps. With the earlier views (T19) 148 rows, +72.2 ps. The planted fault fails; open after three attempts (`view_timing`) | `make view-timing`, C2 (views of V1) |
-| Die area | 19,600 um2 slice, 210,800 um2 top | 19,600 and 210,800 um2; both goals pass | sign-off, C2 |
-| Cells by kind | 24,000 a slice and 16,000 in the top planned | slice 25,114 synthesized, 32,299 routed (6,006 hold buffers, 1,782 repair, 1,168 clock tree); top 21,139 and 33,756 (5,127 hold, 7,815 repair, 2,288 clamps, 616 clock tree, 239 delay chains); 292,148 in all | `make cell-kinds`, C2 (as C1) |
-| UPF names | every name in the final netlist, isolation instances equal to the clamps | pass, 2,288 isolation instances against 2,288 clamps; the misspelt clamp fails | `make check-upf`, C2 |
-| IR drop split by level | 3% per rail at 1.25 times the workload; slice 0.75%, top 2.25% | `VDD` 1.938% (top cells, at sign-off's node), `VDDS` 1.922% (slice 0.301%, top pins 1.621%), `VSS` 1.999% (slice 0.568%, top pins 1.432%, top cells 1.436%): every rail and both shares met, with the whole bench run's activity on both final netlists, the window that sign-off's power check counts; each copy 17.39 to 17.44 mW. At 1x its `VDD` equals sign-off's 1.55%. On C1's layout it read 2.289% and failed the top's share, as sign-off failed; the three planted faults fail | `make ir-split`, C2 |
+| Four-state, top power cycle | top outputs known, served after | pass on the final netlists of both levels (7 reply beats correct); the open clamp fails | `make check-four-state`, C3 ([runs/c3_release_checks.txt](runs/c3_release_checks.txt)) |
+| Flat timing across both levels | met | 3 of 18 items violated: setup -129.0 ps (`func`, slow, `u_pwr_seq/iso_n[3]` into `u_slice4`), -7.9 ps (`func_off`, slow, `slice_rst[0]` into `u_slice3`), hold -8.5 ps (`shift`, slow, `pwr_off_req` to `pwr_off_ack`); C2 met all 18. The script fails on it since 76a7ee8 | `make flat-timing`, C3 |
+| Slice views against flat timing | views within 5 ps of flat timing, or pessimistic | 14 of 240 rows optimistic by more than 5 ps, worst +18.2 ps (hold into `u_slice7`); C2 19 rows, +18.4 ps. The planted fault fails; open after three attempts (`view_timing`) | `make view-timing`, C3 (views of V1) |
+| Die area | 19,600 um2 slice, 210,800 um2 top | 19,600 and 210,800 um2; both goals pass | sign-off, C3 |
+| Cells by kind | 24,000 a slice and 16,000 in the top planned | slice 25,114 synthesized, 32,299 routed (6,006 hold buffers, 1,782 repair, 1,168 clock tree); top 21,256 and 33,457 (4,689 hold, 7,881 repair, 2,288 clamps, 609 clock tree, 242 delay chains); 291,849 in all | `make cell-kinds`, C3 |
+| UPF names | every name in the final netlist, isolation instances equal to the clamps | pass, 2,288 isolation instances against 2,288 clamps; the misspelt clamp fails | `make check-upf`, C3 |
+| IR drop split by level | 3% per rail at 1.25 times the workload; slice 0.75%, top 2.25% | `VDD` 1.960% (top cells), `VDDS` 1.922% (slice 0.301%, top pins 1.621%), `VSS` 2.000% (slice 0.568%, top pins 1.433%, top cells 1.419%): every rail and both shares met, with the whole bench run's activity on both final netlists; each copy 17.39 to 17.44 mW | `make ir-split`, C3 |
 
 ## Closed and open
 
 Closed: specification, interface and design review (findings R1 to R8, C1
 to C5 and L1 fixed), Murphi models, the RTL of both levels and its freeze,
 the self-checking testbench with coverage above 90%, constraints by mode,
-the slice flow to GDS with its tree balance and ECO stages and its sign-off,
-the top's scan stitching, grid by domain (the west margin's `VDD` straps
-in C2), clock tree balance, routing, route ECO and sign-off (C2), flat
-timing across both levels, the IR split at the workload run's activity
-(every rail and share met, and equal to sign-off at 1x), the hand-off set
-(`make handoff`, built from C2), the UPF name check, the cell counts by
-kind, and the project's own checks, each with its failing case.
+the slice flow to GDS with its tree balance and ECO stages and its sign-off
+(C3, also with `--release`), the top's scan stitching, grid by domain,
+clock tree balance, routing and route ECO, the top's sign-off on C2's
+layout before the RTL change, the IR split at the workload run's activity,
+the hand-off set (`make handoff`, built from C3), the UPF name check, the
+cell counts by kind, and the project's own checks, each with its failing
+case. The chip number of the replies, the request readies after a ring
+update or reset and the `rst_n` minimum (cc374dc, tests `reply_chip`,
+`serve_refusal`, `reset_entry` and `chip_switch`) are mended in the RTL,
+the documents and the bench.
 
 Open, with the runs that show them:
 
+- The top's sign-off on C3's layout: setup -128.7 ps (`func`, SS, scan hop
+  from `u_clamp3` to `u_slice4`), -6.9 ps (`func_off`, SS, `load_valid`
+  into `u_slice3`), slew 357.3 ps at `scan_out[7]`; flat timing shows the
+  same misses and a -8.5 ps hold in `shift` at SS (`pwr_off_req` to
+  `pwr_off_ack`). To be mended by an ECO on C3's routed top, then the top
+  signed off again.
 - The slice views against flat timing (`view_timing` in `signoff/pending`):
-  19 of 240 rows optimistic by more than 5 ps after three attempts (runs V1
-  to V3; C2). The design is not signed off on this item, and `make signoff`
-  fails on it.
+  14 of 240 rows optimistic by more than 5 ps on C3 (19 on C2) after three
+  attempts (runs V1 to V3). The design is not signed off on this item, and
+  `make signoff` fails on it.
 - Release 1.0 has not been made (see Release).
-- C2 resumed C1's clean clone at the top's floorplan; no single
-  `make signoff` has yet run from an empty `build/` at the commit of the
-  new grid. The slice's sources and every flow input of the top except the
-  grid stage are C1's, and the top's placement and routing came out as
-  C1's.
+- No single `make signoff` has yet run from an empty `build/` to its
+  summary without a stop (C3 above).
 
 ## Cell budget
 
@@ -292,6 +273,16 @@ floorplan's long nets, and no saving was measured for them.
   top netlists and the isolation instances against the clamps.
 - Verilator 5.046 reuses a class field read before a method call that changes
   it; the testbench avoids that pattern, and the comments say where.
+- `make flat-timing` printed violated items and exited 0 until 76a7ee8, so
+  it could not fail on a timing miss; its planted faults fail on a missing
+  or wrong SPEF. C1 and C2 printed every item met. It has been seen failing
+  on C3's violated items, and it still has no planted timing fault.
+- The final Vt-swap script is an input of the slice's last stage too, so
+  the next `make signoff` on a kept `build/` runs the slice's Vt swaps
+  again from its route (4b36696 changes only the case of a port in the
+  slew report, which the slice's passes did not meet in C3).
+- In C3 the fourth and last Vt-swap pass of the top still swapped 2 cells,
+  so the stage ended at its pass limit.
 - The bench's twelve runs are the most that sign-off's design check allows,
   so `+test` takes several names joined by commas, and `reply_chip`,
   `serve_refusal` and `reset_entry` run after `ring` and `resets` in the same
@@ -349,10 +340,11 @@ Other targets: `make bench`, `make mutants`, `make model`,
 
 ## Release
 
-Release 1.0 is not made, and 1.0 is not signed off on the slice views
-against flat timing (`view_timing`, open after three attempts): `signoff run
---release` needs nothing open. The run of record without `--release` is C2
-(commit 23d603c for the records of its run; flow inputs of 5cb8a53): slice
-SIGNOFF PASS, top SIGNOFF PASS (its sign-off run again once the stale row was removed), every own script passing but the view
-check. `make handoff` on C2's databases built the 22 files of the hand-off
-set (3 minutes 32 seconds; sizes in [runs/c2_handoff_manifest.txt](runs/c2_handoff_manifest.txt)).
+Release 1.0 is not made. The top does not pass sign-off on C3's layout
+(Status), and 1.0 is not signed off on the slice views against flat timing
+(`view_timing`, open after three attempts). The slice's release run passes
+on C3 ([runs/rns_slice_release_c3.txt](runs/rns_slice_release_c3.txt)).
+`make handoff` on C3's databases built the 22 files of the hand-off set
+(207 s; HANDOFF PASS, sizes in
+[runs/c3_handoff_manifest.txt](runs/c3_handoff_manifest.txt)); the top's
+files in it come from a layout that fails sign-off.
