@@ -13,6 +13,12 @@ SIGNOFF=${SIGNOFF:-signoff}
 SLICE_JOBS=${SLICE_JOBS:-4}
 TOP_JOBS=${TOP_JOBS:-6}
 SCRIPT_JOBS=${SCRIPT_JOBS:-4}
+# After a change that moves the top's main figures (sign-off's record
+# check against runs/signoff.csv), TOP_RECORD=1 runs the top's sign-off
+# with --record, which renews them; the file is then committed.
+TOP_RECORD=${TOP_RECORD:-0}
+TOP_ARGS=()
+[[ $TOP_RECORD == 1 ]] && TOP_ARGS=(--record)
 OUT=build/signoff_run
 mkdir -p "$OUT"
 : > "$OUT/times.txt"
@@ -86,7 +92,7 @@ wait $slice_signoff
 wait $top_flow || { echo "make signoff: the top flow failed"; exit 1; }
 
 # ---------------------------------------------------------------- top sign-off beside own scripts
-step signoff_rns_top $SIGNOFF run signoff/rns_top.toml -j "$TOP_JOBS" --out build/signoff/rns_top &
+step signoff_rns_top $SIGNOFF run signoff/rns_top.toml -j "$TOP_JOBS" "${TOP_ARGS[@]}" --out build/signoff/rns_top &
 top_signoff=$!
 run_scripts "${CHAINS[@]}"
 wait $top_signoff
@@ -94,7 +100,7 @@ wait $top_signoff
 # ---------------------------------------------------------------- summary
 failed=0
 {
-  echo "MAKE SIGNOFF SUMMARY (commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- . ':!build' || echo ', with local changes'))"
+  echo "MAKE SIGNOFF SUMMARY (commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- . ':!build' ':!runs/signoff.csv' || echo ', with local changes')$([[ $TOP_RECORD == 1 ]] && echo ', top recorded'))"
   echo
   for level in rns_slice rns_top; do
     line=$(verdict "$level")

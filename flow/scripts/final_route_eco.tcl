@@ -22,6 +22,7 @@
 # sign-off) to 21. The slew margin here is therefore 20%.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
+source $::env(RNS_FLOW)/scripts/final_path_fixes.tcl
 
 # The repair keeps a parasitics source of its own, which read_spef does
 # not set: in run T13 it worked on wire-load models (EST-0027), so the
@@ -101,6 +102,20 @@ puts "final_route_eco: global route layers [[[ord::get_db_tech] findRoutingLayer
 remove_fillers
 set cells_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
+
+# Scan-open gates beside their ANDs and repeaters on the long port nets
+# (final_path_fixes.tcl, fixes 1 and 2); the moved gates' nets are then
+# estimated and every other net keeps its extracted parasitics
+set changed [rns_clamp_gates_beside_ands 20]
+if {[llength $changed]} {
+  set kept_spef $::env(OBJECTS_DIR)/6_0_route_eco_kept.spef
+  rns_spef_without $::env(RESULTS_DIR)/6_final.spef $kept_spef $changed
+  estimate_parasitics -placement
+  read_spef $kept_spef
+}
+rns_port_repeaters 100
+eco_status "gates moved, port repeaters"
+
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
 puts "final_route_eco: repair_design done at [elapsed] s"
 
@@ -137,6 +152,13 @@ puts "final_route_eco: checks that the slices capture repaired with $::env(RNS_R
 # slice pins to their clamps (see backend.mk)
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
   -sequence sizeup,vt_swap -verbose
+eco_status "setup repaired"
+# Repeaters on the long wires of the paths still short of setup (fix 3),
+# and the sizing once more
+if {[rns_split_long_wires 0 40]} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+    -sequence sizeup,vt_swap -verbose
+}
 unset_clock_uncertainty -setup $slice_clock_pins
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 puts "final_route_eco: timing repair done at [elapsed] s"

@@ -1,0 +1,396 @@
+# ============================================================================
+# final_path_fixes.tcl : placement and buffering fixes of the route ECO
+# ============================================================================
+
+# The route ECO (final_route_eco.tcl) repairs with sizing and threshold-
+# voltage swaps only, so a path whose delay lies in a cell's place or in a
+# long wire stays as global placement and the repair after global routing
+# left it. Run C3 showed three such cases, each with its cause:
+#
+# 1. Each clamp's scan-open gate (u_clamp*/u_scan_open, iso_n OR scan_en)
+#    drives the clamp's eight scan-out ANDs, which global_place_edge.tcl
+#    puts at the slice's scan pins after global placement; the gate stays
+#    where global placement left it, between iso_n in the north margin and
+#    scan_en from the south edge. u_clamp3's gate stood at (564, 156) um,
+#    150 um south of its ANDs at (595, 305), and the detour of iso_n[3]
+#    through it cost about 440 ps: setup -128.7 ps (func, SS) on every
+#    chain's hop from u_clamp3 to u_slice4/scan_in. scan_en is held by case
+#    analysis in every mode, so its wire to the gate is never timed: the
+#    gate belongs beside its ANDs.
+# 2. The nine scan_out ports are driven from the chain tails' flops in the
+#    channel between the slice rows, about 160 um north of the pins. One of
+#    the nine nets was routed down the 12 um channel on one 4.9 kohm run
+#    and its pin read 357.3 ps of slew at SS against 320.
+# 3. slice_load_valid[3] runs from u_load_route at the west end of the
+#    channel to u_slice3's pin, over 600 um, through buffers that the
+#    repair had already made BUFx16f; its last wire of 144 um took 62 ps,
+#    and setup was -6.9 ps (func and func_off, SS).
+
+# True for a buffer of the library
+proc rns_is_buffer {inst} {
+  return [regexp {^BUFx} [[$inst getMaster] getName]]
+}
+
+# Centre of an instance or of an instance pin, in database units
+proc rns_centre {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc rns_um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Only outputs of instances drive a net here; ports are named apart
+proc rns_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The timing object of a database name: the name as a pattern first, then
+# with its brackets escaped (a port's net is named bare)
+proc rns_sta_object {kind name} {
+  set found [get_$kind -quiet $name]
+  if {[llength $found] != 1} {
+    set found [get_$kind -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {[llength $found] != 1} {
+    error "final_path_fixes.tcl: $name names [llength $found] $kind"
+  }
+  return $found
+}
+
+# Remove the named buffers in the database: the loads of each one's output
+# net join its input net, and the buffer and its output net go. (The
+# resizer's remove_buffers stops here with EST-0104, inconsistent
+# parasitics state, once the SPEF is read; with no name it would remove
+# every buffer of the design.)
+proc rns_remove_buffers {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![rns_is_buffer $inst]} {
+      error "final_path_fixes.tcl: $name is no buffer"
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} {
+      error "final_path_fixes.tcl: buffer $name has an open pin or drives a port"
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  return [llength $names]
+}
+
+# ---------------------------------------------------------------- 1
+# Each scan-open gate farther than limit um from the centre of its ANDs
+# moves there (detailed placement legalises it). The buffers between the
+# gate and its ANDs go, and so do the buffers ahead of its iso_n pin that
+# drive nothing else; repair_design then buffers the new wires by their
+# slew and load. Returns the names of the nets that changed or went, for
+# rns_spef_without.
+proc rns_clamp_gates_beside_ands {limit} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match u_clamp*/u_scan_open [$inst getName]]} {
+      lappend gates $inst
+    }
+  }
+  if {[llength $gates] != 8} {
+    error "final_path_fixes.tcl: [llength $gates] scan-open gates, 8 expected"
+  }
+  set changed {}
+  foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+    set clamp [lindex [split [$gate getName] /] 0]
+    # Loads behind the buffers of the gate's output
+    set loads {}
+    set after {}
+    set queue [list [[$gate findITerm Y] getNet]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {[llength [$net getBTerms]]} {
+        error "final_path_fixes.tcl: [$gate getName] drives the port net [$net getName]"
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[rns_is_buffer $inst]} {
+          lappend after [$inst getName]
+          lappend queue [[$inst findITerm Y] getNet]
+        } elseif {[string match "$clamp/g_scan_out*u_and" [$inst getName]] && [[$iterm getMTerm] getName] eq "B"} {
+          lappend loads $inst
+        } else {
+          error "final_path_fixes.tcl: [$gate getName] drives [$inst getName]/[[$iterm getMTerm] getName], not a scan-out AND of $clamp"
+        }
+      }
+    }
+    if {[llength $loads] == 0} {
+      error "final_path_fixes.tcl: [$gate getName] drives no scan-out AND"
+    }
+    set x 0
+    set y 0
+    foreach inst $loads {
+      lassign [rns_centre $inst] cx cy
+      set x [expr {$x + $cx}]
+      set y [expr {$y + $cy}]
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    lassign [rns_centre $gate] gx gy
+    set distance [rns_um [expr {abs($gx - $x) + abs($gy - $y)}]]
+    if {$distance <= $limit} {
+      puts [format "final_path_fixes: %s is %.1f um from its %d ANDs, kept" [$gate getName] $distance [llength $loads]]
+      continue
+    }
+    # Buffers ahead of pin A that drive only the next one towards the gate
+    set before {}
+    set iterm [$gate findITerm A]
+    while {1} {
+      set net [$iterm getNet]
+      if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+        break
+      }
+      set driver [rns_net_driver $net]
+      if {$driver eq "NULL" || ![rns_is_buffer [$driver getInst]]} {
+        break
+      }
+      lappend before [[$driver getInst] getName]
+      set iterm [[$driver getInst] findITerm A]
+    }
+    foreach pin {A B Y} {
+      lappend changed [[[$gate findITerm $pin] getNet] getName]
+    }
+    foreach name [concat $after $before] {
+      set inst [$block findInst $name]
+      lappend changed [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+    }
+    set box [$gate getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    $gate setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+    $gate setPlacementStatus PLACED
+    rns_remove_buffers [concat $after $before]
+    foreach pin {A Y} {
+      lappend changed [[[$gate findITerm $pin] getNet] getName]
+    }
+    puts [format "final_path_fixes: %s moved %.1f um to its %d ANDs at (%.2f, %.2f) um; buffers removed: %d behind it (%s), %d ahead of iso_n (%s)" \
+            [$gate getName] $distance [llength $loads] [rns_um $x] [rns_um $y] \
+            [llength $after] [join $after {, }] [llength $before] [join $before {, }]]
+  }
+  return [lsort -unique $changed]
+}
+
+# A copy of a SPEF without the named nets. The cell moves and buffer
+# removals above are database edits, which leave the estimator with
+# invalid parasitics (the resizer then stops with EST-0104); the route ECO
+# estimates every net again and reads this copy, so that the changed nets
+# keep their placement estimates and every other net its extracted wires;
+# a coupling capacitor from a kept net to a dropped one stays on the kept
+# net, grounded, as the timer reduces it anyway.
+proc rns_spef_without {in out names} {
+  set skip [dict create]
+  foreach name $names {
+    dict set skip $name 1
+  }
+  set ids [dict create]
+  set fin [open $in]
+  set fout [open $out w]
+  set section header
+  set dropping 0
+  set dropped 0
+  while {[gets $fin line] >= 0} {
+    if {$section ne "nets"} {
+      if {[string match "*NAME_MAP*" $line]} {
+        set section map
+      } elseif {$section eq "map" && [regexp {^(\*[0-9]+) (\S+)$} $line -> id name]} {
+        if {[dict exists $skip $name]} {
+          dict set ids $id 1
+        }
+      } elseif {[string match "*D_NET *" $line]} {
+        set section nets
+      }
+    }
+    if {$section eq "nets"} {
+      if {[regexp {^\*D_NET (\S+) } $line -> id]} {
+        set dropping [dict exists $ids $id]
+        incr dropped $dropping
+      }
+      if {$dropping} {
+        if {$line eq "*END"} {
+          set dropping 0
+        }
+        continue
+      }
+      # A coupling capacitor to a dropped net is kept, grounded
+      if {[regexp {^([0-9]+) (\S+) (\*[0-9]+):\S+ (\S+)$} $line -> index node other value]
+          && [dict exists $ids $other]} {
+        set line "$index $node $value"
+      }
+    }
+    puts $fout $line
+  }
+  close $fin
+  close $fout
+  if {$dropped != [dict size $ids]} {
+    error "final_path_fixes.tcl: [dict size $ids] nets named in the SPEF map, $dropped dropped"
+  }
+  puts "final_path_fixes: $out without $dropped of the [llength $names] changed nets"
+  return $dropped
+}
+
+# ---------------------------------------------------------------- 2
+# Each output port whose driver stands farther than limit um from the pin
+# gets a repeater of the driver's cell halfway between them, so that no
+# single run of the router's choosing carries the whole distance.
+proc rns_port_repeaters {limit} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [rns_net_driver $net]
+    if {$driver eq "NULL"} {
+      error "final_path_fixes.tcl: port [$bterm getName] has no driver"
+    }
+    lassign [rns_centre $driver] dx dy
+    lassign [rns_centre $bterm] px py
+    set distance [rns_um [expr {abs($dx - $px) + abs($dy - $py)}]]
+    if {$distance <= $limit} {
+      continue
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    if {![string match BUFx* $cell]} {
+      set cell BUFx4_ASAP7_75t_R
+    }
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -net [rns_sta_object nets [$net getName]] -buffer_cell [lindex [get_lib_cells */$cell] 0] \
+      -location [list [rns_um [expr {($dx + $px) / 2}]] [rns_um [expr {($dy + $py) / 2}]]] \
+      -buffer_name ${name}_repeater -net_name ${name}_repeated
+    incr added
+    puts [format "final_path_fixes: port %s %.1f um from its driver %s: repeater %s_repeater (%s) halfway" \
+            [$bterm getName] $distance [[$driver getInst] getName] $name $cell]
+  }
+  return $added
+}
+
+# ---------------------------------------------------------------- 3
+# A point inside a macro (with its halo) cannot hold a cell
+proc rns_in_macro {x y} {
+  set halo [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo &&
+        $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The point halfway along one of the two L-shaped paths from a to b that
+# stays clear of the macros, or an empty list
+proc rns_halfway {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  set half [expr {(abs($bx - $ax) + abs($by - $ay)) / 2}]
+  foreach first {x y} {
+    if {$first eq "x"} {
+      set leg [expr {abs($bx - $ax)}]
+      if {$half <= $leg} {
+        set point [list [expr {$ax + ($bx > $ax ? $half : -$half)}] $ay]
+      } else {
+        set rest [expr {$half - $leg}]
+        set point [list $bx [expr {$ay + ($by > $ay ? $rest : -$rest)}]]
+      }
+    } else {
+      set leg [expr {abs($by - $ay)}]
+      if {$half <= $leg} {
+        set point [list $ax [expr {$ay + ($by > $ay ? $half : -$half)}]]
+      } else {
+        set rest [expr {$half - $leg}]
+        set point [list [expr {$ax + ($bx > $ax ? $rest : -$rest)}] $by]
+      }
+    }
+    if {![rns_in_macro {*}$point]} {
+      return $point
+    }
+  }
+  return {}
+}
+
+# On the worst path to each endpoint with less than slack_limit ps of
+# setup slack, a wire of one load whose delay exceeds wire_limit ps behind
+# a buffer that the repair has already made the strongest of its family
+# (BUFx16f) gets a repeater of the same cell halfway along it. Returns the
+# number of repeaters.
+proc rns_split_long_wires {slack_limit wire_limit} {
+  # The paths are read first and the repeaters placed after, since a path
+  # read before a netlist change is not read after it
+  set planned {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 \
+                  -endpoint_path_count 1 -slack_max $slack_limit] {
+    set last_pin ""
+    set last_time 0.0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set time [get_property $point arrival]
+      if {$last_pin ne "" && [get_ports -quiet [get_full_name $pin]] eq ""
+          && [get_ports -quiet [get_full_name $last_pin]] eq ""
+          && [get_property $last_pin direction] eq "output" && [get_property $pin direction] eq "input"
+          && $time - $last_time > $wire_limit} {
+        set driver [sta::sta_to_db_inst [get_cells -of_objects $last_pin]]
+        set net [[sta::sta_to_db_pin $last_pin] getNet]
+        if {[string match BUFx16f_* [[$driver getMaster] getName]] && [llength [$net getITerms]] == 2
+            && [llength [$net getBTerms]] == 0 && ![dict exists $planned [$net getName]]} {
+          set wire [expr {$time - $last_time}]
+          set place [rns_halfway [rns_centre [sta::sta_to_db_pin $last_pin]] [rns_centre [sta::sta_to_db_pin $pin]]]
+          if {$place eq ""} {
+            puts [format "final_path_fixes: %s: %.1f ps of wire, no free place halfway" [$net getName] $wire]
+          } else {
+            dict set planned [$net getName] [list [[$driver getMaster] getName] $place \
+              [format "path to %s (slack %.1f ps): %.1f ps of wire from %s to %s" \
+                 [get_full_name [get_property $path endpoint]] [get_property $path slack] \
+                 $wire [get_full_name $last_pin] [get_full_name $pin]]]
+          }
+        }
+      }
+      set last_pin $pin
+      set last_time $time
+    }
+  }
+  set index 0
+  dict for {name plan} $planned {
+    lassign $plan cell place text
+    incr index
+    insert_buffer -net [rns_sta_object nets $name] -buffer_cell [lindex [get_lib_cells */$cell] 0] \
+      -location [list [rns_um [lindex $place 0]] [rns_um [lindex $place 1]]] \
+      -buffer_name path_repeater_$index -net_name path_repeated_$index
+    puts [format "final_path_fixes: %s: repeater path_repeater_%d (%s) at (%.2f, %.2f) um" \
+            $text $index $cell [rns_um [lindex $place 0]] [rns_um [lindex $place 1]]]
+  }
+  return $index
+}
