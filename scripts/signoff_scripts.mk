@@ -40,13 +40,22 @@ flat-timing:
 FLAT_WRONG_SPEF = $(FLAT_SLICE_SPEF) $(FLAT_SLICE_SPEF) $(FLAT_SLICE_SPEF) $(FLAT_TOP_SPEF) \
                   $(FLAT_SLICE_SPEF) $(FLAT_SLICE_SPEF) $(FLAT_SLICE_SPEF) $(FLAT_SLICE_SPEF)
 
+# The third fault cuts core_clk's functional period to 900 ps in a copy of
+# the SDC, so that setup fails between registers at the slow corner
+FLAT_CUT_SDC = $(FLAT_DIR)/cut_period/rns_top.sdc
+
 flat-timing-fault:
-	mkdir -p $(FLAT_DIR)/wrong_spef $(FLAT_DIR)/absent_spef
+	mkdir -p $(FLAT_DIR)/wrong_spef $(FLAT_DIR)/absent_spef $(FLAT_DIR)/cut_period
 	$(call scripts_must_fail,$(call flat_timing,RNS_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  RNS_SLICE_SPEF="$(FLAT_WRONG_SPEF)" RNS_MODES=func RNS_CORNERS=slow \
 	  RNS_OUT=$(FLAT_DIR)/wrong_spef),$(FLAT_DIR)/wrong_spef/result.txt,SPEF does not annotate u_slice3$$)
 	$(call scripts_must_fail,$(call flat_timing,RNS_TOP_SPEF=$(FLAT_DIR)/absent_spef/rns_top.spef \
 	  RNS_SLICE_SPEF=$(FLAT_SLICE_SPEF) RNS_OUT=$(FLAT_DIR)/absent_spef),$(FLAT_DIR)/absent_spef/result.txt,missing input: .*absent_spef/rns_top.spef)
+	sed 's/^set clk_period 1250$$/set clk_period 900/' constraints/rns_top.sdc > $(FLAT_CUT_SDC)
+	grep -q '^set clk_period 900$$' $(FLAT_CUT_SDC) || { echo "$(FLAT_CUT_SDC): the period was not cut"; exit 1; }
+	$(call scripts_must_fail,$(call flat_timing,RNS_SDC=$(FLAT_CUT_SDC) RNS_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  RNS_SLICE_SPEF=$(FLAT_SLICE_SPEF) RNS_MODES=func RNS_CORNERS=slow \
+	  RNS_OUT=$(FLAT_DIR)/cut_period),$(FLAT_DIR)/cut_period/result.txt,FLAT TIMING FAIL: [0-9]+ of [0-9]+ items violated)
 
 # ---------------------------------------------------------------- slice views
 # The top on the slice's Liberty views against flat timing, worst path into
