@@ -18,3 +18,10 @@ export RNS_ROUTE_FIX = 1
 # that stood in for the older views.
 export RNS_ROUTE_ECO_SLICE_MARGIN = 5
 export RNS_SLICE_SETUP_MARGIN     = 5
+
+# Cells swapped on each path short of setup in a Vt-swap pass
+# (final_eco.tcl; the slice swaps one). Run C4: with one a pass, the four
+# passes took u_slice3/load_valid from -47.3 to -19.1 ps against the 5 ps
+# margin, and the final report read -7.7 ps there, with four cells of the
+# path still a flavour or two from SLVT.
+export RNS_ECO_SWAPS = 3

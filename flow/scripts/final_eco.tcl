@@ -113,28 +113,41 @@ proc path_delays {path} {
 # The plan comes from one timing query before any swap: after a swap, this
 # OpenSTA build stops with a segmentation fault on the next hold query, so
 # the result is read in a session of its own (the final report).
+#
+# On each path short of setup, the RNS_ECO_SWAPS cells of the largest delay
+# that have a faster flavour are swapped (1 unless the level sets more;
+# the top sets 3 in its final.mk).
+set per_path 1
+if {[info exists ::env(RNS_ECO_SWAPS)] && $::env(RNS_ECO_SWAPS) ne ""} {
+  set per_path $::env(RNS_ECO_SWAPS)
+  if {![string is integer -strict $per_path] || $per_path < 1} {
+    error "final_eco.tcl: RNS_ECO_SWAPS is $per_path, expected a positive integer"
+  }
+}
 set swaps {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
                 -endpoint_path_count 1 -slack_max $setup_margin] {
   set delays [path_delays $path]
-  set best ""
+  set candidates {}
   foreach inst [path_cells $path] {
     if {[dict exists $swaps $inst] || [flavour $inst 1] eq "" || ![dict exists $delays $inst]
         || [string match hold* [$inst getName]]} {
       continue
     }
-    if {$best eq "" || [dict get $delays $inst] > [dict get $delays $best]} {
-      set best $inst
-    }
+    lappend candidates [list $inst [dict get $delays $inst]]
   }
-  if {$best eq ""} {
+  if {![llength $candidates]} {
     puts [format "final_eco: no cell to speed up for setup slack %.1f ps at %s" \
             [get_property $path slack] [get_full_name [get_property $path endpoint]]]
     continue
   }
-  dict set swaps $best [flavour $best 1]
-  puts [format "final_eco: setup %.1f ps at %s: %s to %s" [get_property $path slack] \
-          [get_full_name [get_property $path endpoint]] [$best getName] [[dict get $swaps $best] getName]]
+  # The sort is stable, so among equal delays the first on the path goes first
+  foreach candidate [lrange [lsort -real -decreasing -index 1 $candidates] 0 [expr {$per_path - 1}]] {
+    set best [lindex $candidate 0]
+    dict set swaps $best [flavour $best 1]
+    puts [format "final_eco: setup %.1f ps at %s: %s to %s" [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]] [$best getName] [[dict get $swaps $best] getName]]
+  }
 }
 
 foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 \
