@@ -539,7 +539,11 @@ the 286 clamp gates of its slice. A clamped output is 0. A slice has 286
 output bits (``rep_data`` 256, ``rep_mask`` 16, 6 control bits and ``scan_out``
 8), so the top holds 2,288 clamp cells. The ``scan_out`` clamps are enabled by
 ``iso_n`` or ``scan_en``, because ``iso_n`` is itself a scanned register and
-would otherwise break the chains during shift. Layout repair may give a clamp
+would otherwise break the chains during shift. Each slice's OR of ``iso_n``
+and ``scan_en`` (``u_scan_open``) stands beside its eight ``scan_out`` ANDs:
+``scan_en`` is constant in every mode, so only ``iso_n`` is timed through it,
+and the top's route ECO moves a gate that placement left more than 20 um from
+its ANDs. Layout repair may give a clamp
 another drive strength of AND2; no buffer may stand between a slice pin and
 its clamp. Shift therefore needs ``VDDS``
 on. The UPF describes both domains, the clamp strategy at the parent and the

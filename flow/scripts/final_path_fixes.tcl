@@ -24,7 +24,8 @@
 # 3. slice_load_valid[3] runs from u_load_route at the west end of the
 #    channel to u_slice3's pin, over 600 um, through buffers that the
 #    repair had already made BUFx16f; its last wire of 144 um took 62 ps,
-#    and setup was -6.9 ps (func and func_off, SS).
+#    and setup was -6.9 ps (func and func_off, SS). In C4, with fixes 1
+#    and 2 alone, it was -7.7 ps after the Vt swaps.
 
 # True for a buffer of the library
 proc rns_is_buffer {inst} {
@@ -91,6 +92,24 @@ proc rns_remove_buffers {names} {
     odb::dbNet_destroy $output
   }
   return [llength $names]
+}
+
+# True when a net comes from the named input port through buffers only
+proc rns_from_port {net port} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq $port}]
+    }
+    set driver [rns_net_driver $net]
+    if {$driver eq "NULL" || ![rns_is_buffer [$driver getInst]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
 }
 
 # ---------------------------------------------------------------- 1
@@ -179,6 +198,23 @@ proc rns_clamp_gates_beside_ands {limit} {
     foreach name [concat $after $before] {
       set inst [$block findInst $name]
       lappend changed [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+    }
+    # The gate's scan_en pin joins the net of its slice's scan_en pin,
+    # which ends beside the ANDs, when both nets come from the scan_en
+    # port through buffers only; on the net that it had, the moved gate
+    # was a long branch (C4: 422.6 ps of slew at u_clamp7/u_scan_open/B,
+    # on a BUFx2's net among the ring's flops)
+    set slice [$block findInst u_slice[string range $clamp 7 end]]
+    if {$slice eq "NULL"} {
+      error "final_path_fixes.tcl: no slice for $clamp"
+    }
+    set enable [[$slice findITerm scan_en] getNet]
+    set own [[$gate findITerm B] getNet]
+    if {$enable ne "NULL" && $enable ne $own && [rns_from_port $enable scan_en] && [rns_from_port $own scan_en]} {
+      lappend changed [$own getName] [$enable getName]
+      [$gate findITerm B] disconnect
+      [$gate findITerm B] connect $enable
+      puts "final_path_fixes: [$gate getName]/B moved from [$own getName] to [$enable getName], the net of [$slice getName]/scan_en"
     }
     set box [$gate getBBox]
     set width [expr {[$box xMax] - [$box xMin]}]
@@ -295,7 +331,8 @@ proc rns_port_repeaters {limit} {
 }
 
 # ---------------------------------------------------------------- 3
-# A point inside a macro (with its halo) cannot hold a cell
+# A point inside a macro (with its halo) cannot hold a cell: the macro's
+# box with the halo, or an empty list
 proc rns_in_macro {x y} {
   set halo [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -305,14 +342,35 @@ proc rns_in_macro {x y} {
     set box [$inst getBBox]
     if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo &&
         $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
-      return 1
+      return [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                   [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
   }
-  return 0
+  return {}
 }
 
-# The point halfway along one of the two L-shaped paths from a to b that
-# stays clear of the macros, or an empty list
+# A point inside a macro's halo moves out by the nearest side (half a
+# micron beyond it), as a path along a slice's pin edge needs; a point
+# that is still inside a macro then gives an empty list
+proc rns_clear_of_macros {point} {
+  lassign $point x y
+  set box [rns_in_macro $x $y]
+  if {![llength $box]} {
+    return $point
+  }
+  lassign $box x0 y0 x1 y1
+  set step [expr {[[ord::get_db_block] getDbUnitsPerMicron] / 2}]
+  set moves [list [list [expr {$x - $x0}] [expr {$x0 - $step}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $step}] $y] \
+                  [list [expr {$y - $y0}] $x [expr {$y0 - $step}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $step}]]]
+  lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  if {[llength [rns_in_macro $x $y]]} {
+    return {}
+  }
+  return [list $x $y]
+}
+
+# The point halfway along one of the two L-shaped paths from a to b,
+# clear of the macros, or an empty list
 proc rns_halfway {a b} {
   lassign $a ax ay
   lassign $b bx by
@@ -335,7 +393,8 @@ proc rns_halfway {a b} {
         set point [list [expr {$ax + ($bx > $ax ? $rest : -$rest)}] $by]
       }
     }
-    if {![rns_in_macro {*}$point]} {
+    set point [rns_clear_of_macros $point]
+    if {[llength $point]} {
       return $point
     }
   }
@@ -343,7 +402,7 @@ proc rns_halfway {a b} {
 }
 
 # On the worst path to each endpoint with less than slack_limit ps of
-# setup slack, a wire of one load whose delay exceeds wire_limit ps behind
+# setup slack (the route ECO gives 60), a wire of one load whose delay exceeds wire_limit ps behind
 # a buffer that the repair has already made the strongest of its family
 # (BUFx16f) gets a repeater of the same cell halfway along it. Returns the
 # number of repeaters.

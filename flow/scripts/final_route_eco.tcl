@@ -153,9 +153,11 @@ puts "final_route_eco: checks that the slices capture repaired with $::env(RNS_R
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
   -sequence sizeup,vt_swap -verbose
 eco_status "setup repaired"
-# Repeaters on the long wires of the paths still short of setup (fix 3),
-# and the sizing once more
-if {[rns_split_long_wires 0 40]} {
+# Repeaters on the long wires of the paths within 60 ps of setup (fix 3),
+# and the sizing once more. The estimates run short of the routed wires on
+# such paths: in run C4 the repair estimated u_slice3/load_valid above
+# +20 ps and the new route gave -42 ps.
+if {[rns_split_long_wires 60 40]} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
     -sequence sizeup,vt_swap -verbose
 }
