@@ -388,11 +388,12 @@ data flop without reset.
 
 The following items are open or limit the hand-off:
 
-* The slice views remain optimistic by up to 18.4 ps on hold and 10.1 ps on
-  setup against flat timing (run C2), for the reasons given in section 3.2.
-  The block is not signed off on this item, and release 1.0 is not made.
-  Flat timing of both levels meets every item (setup +15.2 ps, hold
-  +3.9 ps, C2).
+* The slice views remain optimistic by more than 5 ps on 13 of 240 rows
+  against flat timing, by up to 18.3 ps on hold (run C6; 19 rows and
+  18.4 ps on C2), for the reasons given in section 3.2. The block is not
+  signed off on this item, and release 1.0 is not made. Flat timing of
+  both levels meets every item between registers (setup +16.2 ps, hold
+  +3.9 ps, C6).
 * The top's Liberty views are made as the slice's are, with every setup and
   hold constraint timed again with the top's derates over the input slew
   (at SS on T19's layout the hold constraint of ``req0_valid`` rises from

@@ -429,3 +429,47 @@ banks.
      - clean (422 windows); 0 router violations; IR ``VDD`` 1.57%; SIGNOFF FAIL on setup (scan hop into ``u_slice4``, ``load_valid`` into ``u_slice3`` in ``func_off``) and on the slew at ``scan_out[7]``; flat timing 3 of 18 items violated
      - 5,084
      - ``c3_closure.rst``
+   * - C4 top
+     - rns_top
+     - C3's clone at 2fce05f: the top's last stage again on C3's routed top (route ECO with the scan-open gates moved, ``scan_out`` repeaters)
+     - GDS; full sign-off (``--record``)
+     - -7.7 (sign-off)
+     - -7.7 (sign-off)
+     - +7.2 (sign-off)
+     - 0
+     - SIGNOFF FAIL on setup (``load_valid`` into ``u_slice3``) and on the slew at the moved ``u_clamp7/u_scan_open/B`` (422.6 ps); scan hop +130.9 ps; flat timing 2 of 18 items violated
+     - 5,081
+     - ``c6_closure.rst``
+   * - C5 top
+     - rns_top
+     - clone at fdc9fbc with C4's build: Vt-swap passes with three swaps a path
+     - GDS; sign-off stopped after ``slack`` and ``electrical``
+     - +14.9 (sign-off)
+     - 0
+     -
+     - 0
+     - ``slack`` passes; ``electrical`` fails as in C4; stopped once C6 had started
+     -
+     - ``c6_closure.rst``
+   * - C6 slice
+     - rns_slice
+     - clone at 1b4cbf3 with C5's build: every slice stage kept (the last one had run again in C4 and C5 with the same layout)
+     - GDS; full sign-off
+     - +3.7 (sign-off)
+     - 0 (sign-off)
+     - +3.9 (sign-off)
+     - 0
+     - SIGNOFF PASS, 28 checks, every figure as C3
+     - 5,095
+     - ``c6_closure.rst``
+   * - C6 top
+     - rns_top
+     - same clone: the top's last stage again on C3's routed top (route ECO with the moved gates on their slice's ``scan_en`` net, repeaters within 60 ps)
+     - GDS; full sign-off (``--record``)
+     - +17.0 (sign-off)
+     - 0 (sign-off)
+     - +7.5 (sign-off)
+     - 0
+     - clean (422 windows); 0 router violations; IR ``VDD`` 1.57%; SIGNOFF PASS, 28 checks (``record`` renewed, not judged); flat timing 18 of 18 items met
+     - 5,086
+     - ``c6_closure.rst``

@@ -16,57 +16,56 @@ The design is built in ASAP7 with OpenROAD-flow-scripts as eight hardened
 0.63 V, 100 C. The specification is [doc/specification.rst](doc/specification.rst),
 the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-<img src="runs/rns_top_c3_route.png" width="480" alt="routed top">
+<img src="runs/rns_top_c6_route.png" width="480" alt="routed top">
 
-*The routed top of run C3 with the eight slices merged, metal layers only
+*The routed top of run C6 with the eight slices merged, metal layers only
 (`flow/scripts/gds_image.py`): two rows of four slices, the 12 um channels
 between them and the north band with the reply merge, the ring and the
 sequencer.*
 
 ## Status
 
-Run C3 is the run of record. It rebuilt both levels after the top's RTL
-change at cc374dc (the chip number of the replies and the request
-readies), in a fresh clone with an empty `build/`. The slice passes
-sign-off. The top does not: C3's layout misses setup by 128.7 ps on the
-scan hop into `u_slice4` in `func` and by 6.9 ps on `load_valid` into
-`u_slice3` in `func_off` (both at SS), and `scan_out[7]` has a 357.3 ps
-slew against 320 ps. C2's layout met all three before the RTL change, and
-the mend is an ECO on C3's routed top. The design is also not signed off
-on the slice timing views against flat timing (`view_timing` in
-`signoff/pending`, after three attempts), and release 1.0 is not made.
-Record: [runs/c3_closure.rst](runs/c3_closure.rst).
+Run C6 is the run of record. Both levels pass sign-off. C3 rebuilt both
+levels after the top's RTL change at cc374dc (the chip number of the
+replies and the request readies) in a fresh clone with an empty `build/`;
+its slice passed, and its top missed setup on the scan hop into
+`u_slice4` (-128.7 ps) and on `load_valid` into `u_slice3` (-6.9 ps) and
+the slew limit at `scan_out[7]`. The cause was placement: the OR gate that
+opens `u_clamp3`'s `scan_out` clamps stood 180 um from its ANDs, and two
+long nets ran on single resistive runs. The top's route ECO now moves such
+a gate beside its ANDs on its slice's `scan_en` net, puts repeaters on the
+long `scan_out` nets and on the long wires of the paths within 60 ps of
+setup, and the top's Vt-swap passes swap three cells a path
+(`flow/scripts/final_path_fixes.tcl`, 2fce05f, fdc9fbc, 1b4cbf3). C4 and
+C5 were the two runs on the way (C4 missed -7.7 ps and the slew at the
+moved gate's `scan_en` pin, C5 the slew alone). C6 ran `make signoff` at
+1b4cbf3 in a clone that kept C3's stages 1 to 5 of both levels (the stage
+stamps found their inputs unchanged) and ran the last stage of both levels
+again. The design is still not signed off on the slice timing views
+against flat timing (`view_timing` in `signoff/pending`, after three
+attempts), and release 1.0 is not made. Record:
+[runs/c6_closure.rst](runs/c6_closure.rst), with C3 in
+[runs/c3_closure.rst](runs/c3_closure.rst).
 
-C3 is not one uninterrupted `make signoff`. The slice's flow ran first in
-the clone at b889f94. The clone was then brought to 6621d56, whose slice
-inputs are the same files, and `make signoff` ran from there. It reused
-every slice stage and built the top from synthesis. It stopped in the
-top's second Vt-swap pass on a script error (a slew violation at the port
-`scan_out[7]`, which the pass looked up as a cell pin). The pass was mended
-(4b36696), and the top's last stage was run on from that pass by hand with
-the recipe's own commands. The top's sign-off and the own scripts then ran
-as `make signoff` runs them. The first nine-chain scan shift stopped at once
-on a race with its fault over the netlist copy (mended at cfe53fd) and was
-run again alone. Flat timing reported three violated items and still
-passed. It now fails on a violated item (76a7ee8) and was run again.
-
-- Slice `rns_slice`: **SIGNOFF PASS**, 28 checks, none pending, and the
-  release run (`--release`) passes too (C3, every figure as in C2 and
-  S12). Setup +3.7 ps at SS, hold +3.9 ps at FF, IR `VDD` 0.26% and `VSS`
-  0.45%, DRC, LVS and routing clean, die area 19,600 um2 (goal met).
-  Excerpts: [runs/rns_slice_signoff_c3.txt](runs/rns_slice_signoff_c3.txt),
+- Slice `rns_slice`: **SIGNOFF PASS**, 28 checks, none pending (C6; the
+  layout and every figure as in C3, C2 and S12), and the release run
+  (`--release`) passed on C3. Setup +3.7 ps at SS, hold +3.9 ps at FF, IR
+  `VDD` 0.26% and `VSS` 0.45%, DRC, LVS and routing clean, die area
+  19,600 um2 (goal met). Excerpts:
+  [runs/rns_slice_signoff_c6.txt](runs/rns_slice_signoff_c6.txt),
   [runs/rns_slice_release_c3.txt](runs/rns_slice_release_c3.txt).
-- Top `rns_top`: **SIGNOFF FAIL** (C3, 2,871 s), 26 checks passed, `slack`, `electrical` and `record` failed (the last because the setup slack and the excepted endpoints, 120 against 108, moved from T19's record). Setup misses as
-  above, with 8 of 10,428 endpoints in `func` (all eight chains' hop from
-  `u_clamp3` to `u_slice4`, launched by `u_pwr_seq/iso_n[3]` through the
-  scan-out clamp enable) and 1 of 8,140 in `func_off`. Hold is met (+8.5 ps at FF,
-  +13.4 ps at SS), IR `VDD` 1.57%, `VDDS` 1.35%, `VSS` 1.18% (limit 1.8%), LVS and
-  routing clean, DRC clean on the tool's 422 windows, port skew 24.1, 14.0
-  and 22.9 ps at SS, TT and FF, power 154.4 mW, die area 210,800 um2 (goal met). Excerpt:
-  [runs/rns_top_signoff_c3.txt](runs/rns_top_signoff_c3.txt).
-- The slice timing views against flat timing: 14 of 240 rows optimistic by
-  more than 5 ps on C3's layout (worst +18.2 ps, hold into `u_slice7`),
-  against 19 rows on C2's.
+- Top `rns_top`: **SIGNOFF PASS** (C6, 2,883 s), 28 checks, none pending; `record`
+  was not judged, since the run renewed the recorded figures (`--record`). Setup +17.0 ps at
+  SS, +182.2 at TT and +263.6 at FF (`func` and `func_off`), hold +15.2 ps
+  at SS and +7.5 ps at FF; slew and capacitance within limits; IR `VDD`
+  1.57%, `VDDS` 1.35%, `VSS` 1.18% (limit 1.8%); LVS and routing clean, DRC
+  clean on the tool's 422 windows; port skew 23.7, 15.1 and 23.9 ps at SS,
+  TT and FF; power 154.4 mW; die area 210,800 um2 (goal met). Excerpt:
+  [runs/rns_top_signoff_c6.txt](runs/rns_top_signoff_c6.txt).
+- The slice timing views against flat timing: 13 of 240 rows optimistic
+  by more than 5 ps on C6's layout (worst +18.3 ps, hold into `u_slice7`),
+  against 14 on C3's and 19 on C2's. Flat timing of both levels meets all
+  18 items (setup +16.2 ps at SS, hold +3.9 ps at FF).
 
 The RTL is frozen at commit f6fed17 and has changed three times since: at
 8d3b7bc (reply merge by column, for finding L1), at c5ece0e (the
@@ -97,8 +96,8 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 |---|---|---|---|
 | Reply throughput, hot-node workload | at least 0.98 beat/cycle | 1.00 | sign-off bench |
 | Uncontended latency, request to first beat | at most 12 cycles | 11 | sign-off bench |
-| Coverage, lines and branches over the bench runs | at least 90% each | pass, no exclusion: top 98.63% and 97.39%, slice 98.50% and 96.67% | sign-off, C3 |
-| Mutants, both levels | the specification's counts | pass: top 28 of 30 (control 19 of 20), slice 29 of 30 (control 18 of 20) | sign-off, C3 |
+| Coverage, lines and branches over the bench runs | at least 90% each | pass, no exclusion: top 98.63% and 97.39%, slice 98.50% and 96.67% | sign-off, C6 |
+| Mutants, both levels | the specification's counts | pass: top 28 of 30 (control 19 of 20), slice 29 of 30 (control 18 of 20) | sign-off, C6 |
 | Slice setup, SS, 5% OCV, 30 ps, both modes | WNS 0 | +3.7 ps (func), +2.6 ns (shift) | sign-off, S11 and S12 |
 | Slice hold, every corner | 0 | +3.9 ps (FF) | sign-off, S11 and S12 |
 | Slice port-register skew | within 62.5 ps of the mean | met | sign-off, S11 |
@@ -113,25 +112,25 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 | Slice clock latency at SS | | 361 to 456 ps, mean 404 ps | `make targets-report`, S11 |
 | Top global route | no overflow | 0 in 8 minutes (T14: 0 in 9) | T15 |
 | Top hold after the tree | 0 | +5.0 ps with 1,082 buffers on 392 endpoints (flow, placement parasitics; T14 651 on 869) | T15 |
-| Top setup, hold at sign-off | 0 | missed at SS: setup -128.7 ps in `func` (8 endpoints, the scan hop from `u_clamp3` to `u_slice4`) and -6.9 ps in `func_off` (`load_valid` into `u_slice3`), TNS -529.8 and -6.9 ps; met at TT and FF; hold met, +8.5 ps at FF. C2 met everywhere (+13.7 ps at SS) | sign-off, C3 |
-| Top slew, capacitance at sign-off | Liberty and SDC limits | slew missed at `scan_out[7]`: 357.3 ps at SS, 341.8 at TT, 333.3 at FF (limit 320); capacitance met. C2: met, worst slew 291.5 ps | sign-off, C3 |
-| Top IR drop at sign-off, own share | 1.8% per rail | `VDD` 1.57% (11.0 mV at `place10428`, west margin), `VDDS` 1.35%, `VSS` 1.18%, with the specification's bump plan; C2 `VDD` 1.55%, C1 1.83% before the west margin's straps ([runs/rns_top_c3_ir_vdd.png](runs/rns_top_c3_ir_vdd.png), [runs/rns_top_c1_ir_vdd.png](runs/rns_top_c1_ir_vdd.png)) | sign-off, C3 |
-| Top LVS, routing | clean | LVS pass (0 of 36,000 nets open); 0 router violations | sign-off, C3 |
-| Top DRC | clean | clean on 422 of 2,108 windows (the tool's sample) | sign-off, C3 |
-| Top power at the workload | | 154.4 mW (C2: 154.4) | sign-off, C3 |
-| Top SLVT share | at most 25% | 13.84% of cells, 12.35% of area | `make targets-report`, C3 |
-| Top clock balanced to slice latency (R7) | within 62 ps of the mean | port skew 24.1 ps at SS, 14.0 ps at TT, 22.9 ps at FF (C2: 18.0, 23.7, 27.7) | sign-off, C3 |
+| Top setup, hold at sign-off | 0 | met: setup +17.0 ps at SS, +182.2 at TT, +263.6 at FF (`func` and `func_off`), `shift` +722.2 ps; hold +15.2 ps at SS, +14.7 at TT, +7.5 at FF (`func_off` +16.9 at SS); TNS 0. C3 missed -128.7 ps (scan hop into `u_slice4`) and -6.9 ps (`load_valid` into `u_slice3`), C4 -7.7 ps | sign-off, C6 |
+| Top slew, capacitance at sign-off | Liberty and SDC limits | met in every mode and corner. C3 missed at `scan_out[7]` (357.3 ps at SS), C4 and C5 at the moved `u_clamp7/u_scan_open/B` (422.6 ps) | sign-off, C6 |
+| Top IR drop at sign-off, own share | 1.8% per rail | `VDD` 1.57% (11.0 mV at `place10428`, west margin), `VDDS` 1.35%, `VSS` 1.18%, with the specification's bump plan; C1 `VDD` 1.83% before the west margin's straps ([runs/rns_top_c6_ir_vdd.png](runs/rns_top_c6_ir_vdd.png), [runs/rns_top_c1_ir_vdd.png](runs/rns_top_c1_ir_vdd.png)) | sign-off, C6 |
+| Top LVS, routing | clean | LVS pass (0 of 36,011 nets open); 0 router violations | sign-off, C6 |
+| Top DRC | clean | clean on 422 of 2,108 windows (the tool's sample) | sign-off, C6 |
+| Top power at the workload | | 154.4 mW (C3: 154.4) | sign-off, C6 |
+| Top SLVT share | at most 25% | 13.81% of cells, 12.28% of area | `make targets-report`, C6 |
+| Top clock balanced to slice latency (R7) | within 62 ps of the mean | port skew 23.7 ps at SS, 15.1 ps at TT, 23.9 ps at FF (C3: 24.1, 14.0, 22.9) | sign-off, C6 |
 | Scan shift, slice | every chain | 8 of 8 chains, 7,422 flops | `make checks`, S11 |
-| Scan shift, nine top chains | every chain | 9 of 9, 63,890 flops, 8,302 cycles on the final netlists (1,774 s, run again alone after the copy race); the planted `iso_n`-only clamp fails (1,813 s) | `make check-scan-top`, C3 |
-| Slice outputs clamped | every one | 2,288 of 2,288 on the final netlists; the bypassed clamp fails (2,287 of 2,288) | `make check-clamps`, C3 ([runs/c3_release_checks.txt](runs/c3_release_checks.txt)) |
+| Scan shift, nine top chains | every chain | 9 of 9, 63,890 flops, 8,302 cycles on the final netlists (1,713 s); the planted `iso_n`-only clamp fails (1,774 s) | `make check-scan-top`, C6 |
+| Slice outputs clamped | every one | 2,288 of 2,288 on the final netlists; the bypassed clamp fails (2,287 of 2,288) | `make check-clamps`, C6 ([runs/c6_release_checks.txt](runs/c6_release_checks.txt)) |
 | Four-state, slice reset | control outputs known | pass on the routed slice | `make checks`, S11 |
-| Four-state, top power cycle | top outputs known, served after | pass on the final netlists of both levels (7 reply beats correct); the open clamp fails | `make check-four-state`, C3 ([runs/c3_release_checks.txt](runs/c3_release_checks.txt)) |
-| Flat timing across both levels | met | 3 of 18 items violated: setup -129.0 ps (`func`, slow, `u_pwr_seq/iso_n[3]` into `u_slice4`), -7.9 ps (`func_off`, slow, `slice_rst[0]` into `u_slice3`), hold -8.5 ps (`shift`, slow, `pwr_off_req` to `pwr_off_ack`); C2 met all 18. The script fails on it since 76a7ee8 | `make flat-timing`, C3 |
-| Slice views against flat timing | views within 5 ps of flat timing, or pessimistic | 14 of 240 rows optimistic by more than 5 ps, worst +18.2 ps (hold into `u_slice7`); C2 19 rows, +18.4 ps. The planted fault fails; open after three attempts (`view_timing`) | `make view-timing`, C3 (views of V1) |
-| Die area | 19,600 um2 slice, 210,800 um2 top | 19,600 and 210,800 um2; both goals pass | sign-off, C3 |
-| Cells by kind | 24,000 a slice and 16,000 in the top planned | slice 25,114 synthesized, 32,299 routed (6,006 hold buffers, 1,782 repair, 1,168 clock tree); top 21,256 and 33,457 (4,689 hold, 7,881 repair, 2,288 clamps, 609 clock tree, 242 delay chains); 291,849 in all | `make cell-kinds`, C3 |
-| UPF names | every name in the final netlist, isolation instances equal to the clamps | pass, 2,288 isolation instances against 2,288 clamps; the misspelt clamp fails | `make check-upf`, C3 |
-| IR drop split by level | 3% per rail at 1.25 times the workload; slice 0.75%, top 2.25% | `VDD` 1.960% (top cells), `VDDS` 1.922% (slice 0.301%, top pins 1.621%), `VSS` 2.000% (slice 0.568%, top pins 1.433%, top cells 1.419%): every rail and both shares met, with the whole bench run's activity on both final netlists; each copy 17.39 to 17.44 mW | `make ir-split`, C3 |
+| Four-state, top power cycle | top outputs known, served after | pass on the final netlists of both levels (7 reply beats correct); the open clamp fails | `make check-four-state`, C6 ([runs/c6_release_checks.txt](runs/c6_release_checks.txt)) |
+| Flat timing across both levels | met | 18 of 18 items met between registers and macros: setup +16.2 ps (slow), hold +3.9 ps (fast); port paths printed apart, not judged (worst -3.1 ps of hold in `shift` slow from `pwr_off_req`, where sign-off meets it). C3 violated 3 items, C4 2 (setup -8.4 ps slow); the cut-period fault fails | `make flat-timing`, C6 |
+| Slice views against flat timing | views within 5 ps of flat timing, or pessimistic | 13 of 240 rows optimistic by more than 5 ps, worst +18.3 ps (hold into `u_slice7`); C3 14 rows, C2 19. The planted fault fails; open after three attempts (`view_timing`) | `make view-timing`, C6 (views of V1) |
+| Die area | 19,600 um2 slice, 210,800 um2 top | 19,600 and 210,800 um2; both goals pass | sign-off, C6 |
+| Cells by kind | 24,000 a slice and 16,000 in the top planned | slice 25,114 synthesized, 32,299 routed (6,006 hold buffers, 1,782 repair, 1,168 clock tree); top 21,256 and 33,468 (4,689 hold, 7,871 repair, 2,288 clamps, 609 clock tree, 242 delay chains, 21 other: the route ECO's 9 port and 12 path repeaters); 291,860 in all | `make cell-kinds`, C6 |
+| UPF names | every name in the final netlist, isolation instances equal to the clamps | pass, 2,288 isolation instances against 2,288 clamps; the misspelt clamp fails | `make check-upf`, C6 |
+| IR drop split by level | 3% per rail at 1.25 times the workload; slice 0.75%, top 2.25% | `VDD` 1.961% (top cells), `VDDS` 1.922% (slice 0.301%, top pins 1.621%), `VSS` 2.000% (slice 0.568%, top pins 1.432%, top cells 1.419%): every rail and both shares met, with the whole bench run's activity on both final netlists | `make ir-split`, C6 |
 
 ## Closed and open
 
@@ -139,31 +138,25 @@ Closed: specification, interface and design review (findings R1 to R8, C1
 to C5 and L1 fixed), Murphi models, the RTL of both levels and its freeze,
 the self-checking testbench with coverage above 90%, constraints by mode,
 the slice flow to GDS with its tree balance and ECO stages and its sign-off
-(C3, also with `--release`), the top's scan stitching, grid by domain,
-clock tree balance, routing and route ECO, the top's sign-off on C2's
-layout before the RTL change, the IR split at the workload run's activity,
-the hand-off set (`make handoff`, built from C3), the UPF name check, the
-cell counts by kind, and the project's own checks, each with its failing
-case. The chip number of the replies, the request readies after a ring
-update or reset and the `rst_n` minimum (cc374dc, tests `reply_chip`,
-`serve_refusal`, `reset_entry` and `chip_switch`) are mended in the RTL,
-the documents and the bench.
+(C6; C3 also with `--release`), the top's scan stitching, grid by domain,
+clock tree balance, routing, route ECO and sign-off (C6), the IR split at
+the workload run's activity, the hand-off set (`make handoff`), the UPF
+name check, the cell counts by kind, and the project's own checks, each
+with its failing case. The chip number of the replies, the request readies
+after a ring update or reset and the `rst_n` minimum (cc374dc, tests
+`reply_chip`, `serve_refusal`, `reset_entry` and `chip_switch`) are mended
+in the RTL, the documents and the bench, and both levels are signed off on
+the mended RTL (C6).
 
 Open, with the runs that show them:
 
-- The top's sign-off on C3's layout: setup -128.7 ps (`func`, SS, scan hop
-  from `u_clamp3` to `u_slice4`), -6.9 ps (`func_off`, SS, `load_valid`
-  into `u_slice3`), slew 357.3 ps at `scan_out[7]`; flat timing shows the
-  same misses and a -8.5 ps hold in `shift` at SS (`pwr_off_req` to
-  `pwr_off_ack`). To be mended by an ECO on C3's routed top, then the top
-  signed off again.
 - The slice views against flat timing (`view_timing` in `signoff/pending`):
-  14 of 240 rows optimistic by more than 5 ps on C3 (19 on C2) after three
-  attempts (runs V1 to V3). The design is not signed off on this item, and
-  `make signoff` fails on it.
+  13 of 240 rows optimistic by more than 5 ps on C6 (14 on C3, 19 on C2)
+  after three attempts (runs V1 to V3). The design is not signed
+  off on this item, and `make signoff` fails on it.
 - Release 1.0 has not been made (see Release).
 - No single `make signoff` has yet run from an empty `build/` to its
-  summary without a stop (C3 above).
+  summary without a stop: C6 kept C3's stages 1 to 5 (Status).
 
 ## Cell budget
 
@@ -274,15 +267,29 @@ floorplan's long nets, and no saving was measured for them.
 - Verilator 5.046 reuses a class field read before a method call that changes
   it; the testbench avoids that pattern, and the comments say where.
 - `make flat-timing` printed violated items and exited 0 until 76a7ee8, so
-  it could not fail on a timing miss; its planted faults fail on a missing
-  or wrong SPEF. C1 and C2 printed every item met. It has been seen failing
-  on C3's violated items, and it still has no planted timing fault.
+  it could not fail on a timing miss; C1 and C2 printed every item met. It
+  fails on C3's and C4's violated items, and since db6c057 its planted
+  faults include a copy of the SDC with a 900 ps period (besides a missing
+  and a wrong SPEF). It judges only paths between registers and macros: a
+  port's budget refers to the register nearest the mean clock arrival,
+  which the flat netlist takes over the slices' registers too, so a port
+  path's flat slack is not the specification's (C3: -8.5 ps of hold from
+  `pwr_off_req` where sign-off reads +24.0 ps). The worst port paths are
+  printed apart and not judged; sign-off judges the ports.
 - The final Vt-swap script is an input of the slice's last stage too, so
-  the next `make signoff` on a kept `build/` runs the slice's Vt swaps
-  again from its route (4b36696 changes only the case of a port in the
-  slew report, which the slice's passes did not meet in C3).
-- In C3 the fourth and last Vt-swap pass of the top still swapped 2 cells,
-  so the stage ended at its pass limit.
+  a change to it runs the slice's Vt swaps again from its route (C4 to C6:
+  the same single swap and the same layout each time).
+- The route ECO's fixes act after placement and routing: global placement
+  still leaves a clamp's scan-open gate between `iso_n` and the `scan_en`
+  port, and the repair after global routing works on the detour, which the
+  route ECO then undoes. A moved gate takes its slice's `scan_en` net only
+  when both nets come from the port through buffers. The repeaters go
+  halfway along an L-shaped path, not along the routed wire.
+- The route ECO estimates the wires of the nets that it changes, and its
+  new detailed route can miss the estimate by tens of picoseconds: C4's
+  route ECO estimated `load_valid` into `u_slice3` above +20 ps and routed
+  it at -42.3 ps; the Vt-swap passes, three cells a path at the top,
+  closed C6's -11.4 ps in their first pass.
 - The bench's twelve runs are the most that sign-off's design check allows,
   so `+test` takes several names joined by commas, and `reply_chip`,
   `serve_refusal` and `reset_entry` run after `ring` and `resets` in the same
@@ -327,6 +334,9 @@ at the workload, the targets, the cell counts and the UPF check, each with
 its failing case). It fails unless both levels give SIGNOFF PASS and every
 script passes, and `build/signoff_run/summary.txt` holds the verdicts and
 each step's wall time. It runs outside CI and takes several hours.
+`TOP_RECORD=1 make signoff` runs the top's sign-off with `--record`, after
+a change that moves the top's main figures; `runs/signoff.csv` is then
+committed (C6, after the RTL change and the route ECO).
 `make handoff` then collects the hand-off set into `build/handoff/` with its
 manifest (Remote Node Server Integration Notes).
 
@@ -340,11 +350,11 @@ Other targets: `make bench`, `make mutants`, `make model`,
 
 ## Release
 
-Release 1.0 is not made. The top does not pass sign-off on C3's layout
-(Status), and 1.0 is not signed off on the slice views against flat timing
-(`view_timing`, open after three attempts). The slice's release run passes
-on C3 ([runs/rns_slice_release_c3.txt](runs/rns_slice_release_c3.txt)).
-`make handoff` on C3's databases built the 22 files of the hand-off set
-(207 s; HANDOFF PASS, sizes in
-[runs/c3_handoff_manifest.txt](runs/c3_handoff_manifest.txt)); the top's
-files in it come from a layout that fails sign-off.
+Release 1.0 is not made: it is not signed off on the slice views against
+flat timing (`view_timing`, open after three attempts). Both levels pass
+sign-off on C6's layout (Status). The slice's release run passes on C3,
+whose slice layout C6 keeps
+([runs/rns_slice_release_c3.txt](runs/rns_slice_release_c3.txt)).
+`make handoff` on C6's databases built the 22 files of the hand-off set
+(HANDOFF PASS, sizes and hashes in
+[runs/c6_handoff_manifest.txt](runs/c6_handoff_manifest.txt)).
