@@ -214,6 +214,11 @@ Reserved bits 63 to 28 of a request          Ignored.
 * every slice's ``idle`` has read high on 4 consecutive edges,
 * the load skid register has room.
 
+``load_ready`` is a register loaded from the value that the copy takes on the
+same edge, so no record is transferred after the edge at which the copy sets
+``serve_enable``, and ``load_ready`` is never high in the same cycle as a
+request ready.
+
 Records are then taken at one per cycle, to any mix of slices. Records for one
 slice are written in the order transferred, so the last write to an address
 wins. The order of writes to different slices is free and cannot be seen,

@@ -227,6 +227,10 @@ low while it differs from the copy. The route sends each request on that
 slice's credit. Both ports can send to
 different slices in the same cycle.
 
+The load port's 2-entry skid register has its ready loaded in the same way,
+so ``load_ready`` falls on the edge at which the copy sets ``serve_enable``
+and is never high in the same cycle as a request ready.
+
 The reply merge captures every slice's outputs after the clamps in a plain
 register stage. The ``rep_pending`` pulses feed one length queue per slice,
 ``REPLY_DEPTH`` deep, which a slice can never overfill because it has only

@@ -13,7 +13,7 @@ module rns_load_route
   input  logic [LOAD_ADDR_W-1:0] load_addr,
   input  logic [RECORD_W-1:0]    load_data,
 
-  input  logic                   serve_enable,
+  input  logic                   serve_enable_next,
   input  logic                   run_next,
   input  logic                   req_quiet,
   input  logic                   reply_quiet,
@@ -35,10 +35,14 @@ module rns_load_route
   // Loads open only once the request side has fully drained with serve_enable
   // clear, and stay open until serve_enable is set again or the slices leave
   // RUN. The slices are busy while they load, so idle is checked on entry only.
+  // load_ready is a register, so the window is loaded from the value that the
+  // ring's core copy takes on the same edge, as the request readies are: it
+  // closes on the edge at which the copy sets serve_enable.
   logic open_q;
   logic open_next;
 
-  assign open_next = run_next & !serve_enable & (open_q | (req_quiet & reply_quiet & slices_idle));
+  assign open_next = run_next & !serve_enable_next &
+                     (open_q | (req_quiet & reply_quiet & slices_idle));
 
   // ---------------------------------------------------------------- skid register
   logic [LOAD_W-1:0] in_entry;

@@ -144,8 +144,10 @@ module rns_ring
   assign copy_valid = (captures_q == 2'd2);
 
   // ---------------------------------------------------------------- copy after this edge
-  // The request readies are registers, so they are loaded from the copy's
-  // next value and fall on the edge at which the copy drops serve_enable.
+  // The request readies and the load window are registers, so they are
+  // loaded from the copy's next value: the request readies fall on the edge
+  // at which the copy drops serve_enable, and load_ready on the edge at which
+  // it sets it.
   always_comb begin
     if (core_rst) begin
       {chip_id_next, serve_enable_next} = '0;

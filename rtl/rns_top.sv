@@ -141,23 +141,23 @@ module rns_top
   logic [SLICES-1:0]   clamp_load_credit;
 
   rns_load_route u_load_route (
-    .clk          (core_clk),
-    .rst          (rst),
-    .load_valid   (load_valid),
-    .load_ready   (load_ready),
-    .load_addr    (load_addr),
-    .load_data    (load_data),
-    .serve_enable (serve_enable),
-    .run_next     (run_next),
-    .req_quiet    (req_quiet),
-    .reply_quiet  (reply_quiet),
-    .slices_idle  (slices_idle),
-    .slice_rst    (slice_rst),
-    .slice_credit (clamp_load_credit),
-    .slice_valid  (slice_load_valid),
-    .slice_index  (slice_load_index),
-    .slice_data   (slice_load_data),
-    .quiet        (load_quiet)
+    .clk               (core_clk),
+    .rst               (rst),
+    .load_valid        (load_valid),
+    .load_ready        (load_ready),
+    .load_addr         (load_addr),
+    .load_data         (load_data),
+    .serve_enable_next (serve_enable_next),
+    .run_next          (run_next),
+    .req_quiet         (req_quiet),
+    .reply_quiet       (reply_quiet),
+    .slices_idle       (slices_idle),
+    .slice_rst         (slice_rst),
+    .slice_credit      (clamp_load_credit),
+    .slice_valid       (slice_load_valid),
+    .slice_index       (slice_load_index),
+    .slice_data        (slice_load_data),
+    .quiet             (load_quiet)
   );
 
   // ---------------------------------------------------------------- reply merge
