@@ -45,7 +45,7 @@
       "+test=collide",
       "+test=full",
       "+test=backpressure",
-      "+test=load",
+      "+test=load,load_exclusion",
       "+test=ring,reply_chip,serve_refusal",
       "+test=resets,reset_entry",
       "+test=power",

@@ -656,6 +656,11 @@ module rns_tb;
                                         load_ready, pwr_off_ack, scan_out}))
       fail("unknown value on an output after reset");
 
+    // the load window and request acceptance never overlap
+    if (started && !busy && load_ready && (req0_ready || req1_ready))
+      fail($sformatf("load_ready high in the same cycle as a request ready: req ready %b%b",
+                     req1_ready, req0_ready));
+
     // outputs held low by the reset
     if (checks_on && reset_quiet() &&
         (req0_ready || req1_ready || load_ready || rep_valid || pwr_off_ack))
@@ -2603,6 +2608,202 @@ module rns_tb;
     end
   endtask
 
+  // ------------------------------------------------------------------ load exclusion
+
+  // releases of rep_ready tried on either side of the one aimed at
+  localparam int EXCLUSION_SPAN = 4;
+
+  // edges after the copy edge that cleared serve_enable, -1 where it did not happen
+  typedef struct {
+    int load_rise;
+    int load_fall;
+    int ready_rise;
+  } handover_t;
+
+  function automatic int inner_node(int slice);
+    int candidates [$];
+    foreach (stored.walkable[k])
+      if (stored.walkable[k] / SLICE_RECORDS == slice &&
+          !rns_tree::is_leaf(stored.records[stored.walkable[k]]))
+        candidates.push_back(stored.walkable[k]);
+    if (candidates.size() == 0) begin
+      fail($sformatf("bench: slice %0d has no five-beat node", slice));
+      return stored.walkable[0];
+    end
+    return candidates[source.below(candidates.size())];
+  endfunction
+
+  // Five-beat packets wait in slices 0, 2, 4 and 6 behind rep_ready low while
+  // serve_enable is cleared and set again. Edges are counted from the copy
+  // edge that clears it, where the request readies fall, and rep_ready is
+  // released the given number of edges later, or once the readies have risen
+  // again when the number is negative.
+  task automatic exclusion_trial(string when, int offset, output handover_t seen);
+    logic [RING_LEN-1:0] word;
+    longint              beats_before;
+    int                  waited;
+    bit                  released;
+    bit                  overlap_seen;
+
+    seen = '{-1, -1, -1};
+
+    // packets held in four slices
+    rep_ready_percent = 0;
+    wait_edges(2);
+    beats_before = beats_seen;
+    for (int n = 0; n < 4; n++) begin
+      int node;
+      node = inner_node(2 * n);
+      send(n % 2, source.below(PEERS), 2 * n, node % SLICE_RECORDS, edge_count + 2);
+    end
+    wait_sent(when);
+    wait_edges(40);
+    if (!rep_valid || beats_seen != beats_before)
+      fail($sformatf("bench: %s: the packets are not held", when));
+
+    // serve_enable cleared
+    ring_write(1'b0, chip);
+    waited = 0;
+    while ((req0_ready || req1_ready) && waited < 400) begin
+      tick();
+      waited++;
+    end
+    if (req0_ready || req1_ready)
+      fail($sformatf("%s: the request readies stayed high after serve_enable was cleared", when));
+
+    // The ring starts a fixed number of its edges after that copy edge, so the
+    // write that sets serve_enable reaches the core at the same distance from
+    // it in every trial.
+    fork
+      // status read, then serve_enable set
+      begin
+        for (int k = 0; k <= STATUS_EDGES; k++)
+          ring_push(1'b0, 1'b0, 1'b0, 1'b0, 1'b0);
+        ring_read(word);
+        if (word[RING_SERVING])
+          fail($sformatf("%s: serving still reads 1 after the request readies fell", when));
+        ring_write(1'b1, chip);
+      end
+      // release rep_ready, watch the handover
+      begin
+        waited       = 0;
+        released     = 1'b0;
+        overlap_seen = 1'b0;
+        while (!(released && seen.ready_rise >= 0 && waited >= seen.ready_rise + 8) && waited < 1200) begin
+          if (!released && (offset >= 0 ? waited == offset : seen.ready_rise >= 0)) begin
+            rep_ready_percent = 100;
+            released = 1'b1;
+          end
+          tick();
+          waited++;
+          if (load_ready && seen.load_rise < 0)
+            seen.load_rise = waited;
+          if (!load_ready && seen.load_rise >= 0 && seen.load_fall < 0)
+            seen.load_fall = waited;
+          if ((req0_ready || req1_ready) && seen.ready_rise < 0)
+            seen.ready_rise = waited;
+          if (load_ready && seen.ready_rise >= 0 && !overlap_seen) begin
+            fail($sformatf("%s: load_ready high with the request readies up, %0d edges after they rose", when,
+                           waited - seen.ready_rise));
+            overlap_seen = 1'b1;
+          end
+        end
+      end
+    join
+    if (seen.ready_rise < 0)
+      fail($sformatf("%s: the request readies did not rise", when));
+    note($sformatf("%s: load_ready from edge %0d to %0d, request readies from edge %0d", when,
+                   seen.load_rise, seen.load_fall, seen.ready_rise));
+
+    drain(when, 2000);
+    await_readies(when);
+  endtask
+
+  // A late release finds the copy edge that sets serve_enable: with no load
+  // window the request readies rise on it. An early one gives the edges from
+  // the release to the opening of the window. The sweep then steps the
+  // release across the point at which the slices turn idle on the copy edge.
+  task automatic run_load_exclusion();
+    handover_t seen [$];
+    handover_t trial;
+    string     when [$];
+    int        offsets [$];
+    int        reach;
+    int        opening;
+    int        aim;
+    int        opened;
+    int        crossing;
+    int        after_copy;
+    int        first_after;
+
+    if (!checks_on)
+      bring_up(2);
+    drain("load exclusion");
+    if (!serve_shadow)
+      set_serve(1'b1);
+    await_readies("load exclusion");
+
+    offsets.push_back(-1);
+    offsets.push_back(0);
+    for (int k = 0; k < offsets.size(); k++) begin
+      when.push_back(offsets[k] < 0 ?
+                     "load exclusion, rep_ready released after the request readies rose" :
+                     $sformatf("load exclusion, rep_ready released %0d edges after serve_enable fell",
+                               offsets[k]));
+      exclusion_trial(when[k], offsets[k], trial);
+      seen.push_back(trial);
+
+      // aim once both probes are in
+      if (k == 1) begin
+        reach   = seen[0].ready_rise;
+        opening = seen[1].load_rise;
+        if (seen[0].load_rise >= 0 || opening < 0 || opening >= reach) begin
+          fail($sformatf("load exclusion: no window to aim at (readies rise on edge %0d, load_ready on %0d)",
+                         reach, opening));
+          break;
+        end
+        aim = reach - opening;
+        for (int offset = aim - EXCLUSION_SPAN; offset < aim + EXCLUSION_SPAN; offset++)
+          if (offset > 0)
+            offsets.push_back(offset);
+      end
+    end
+
+    // The closed trials give the copy edge, and must all agree. The crossing
+    // is the first closed trial of the sweep after one whose window opened on
+    // the edge before the copy edge.
+    opened   = 0;
+    crossing = -1;
+    foreach (seen[k]) begin
+      if (seen[k].load_rise >= 0)
+        opened++;
+      else if (seen[k].ready_rise != reach)
+        fail($sformatf("bench: %s: the copy edge moved from edge %0d to %0d", when[k], reach,
+                       seen[k].ready_rise));
+      if (crossing < 0 && k > 2 && seen[k - 1].load_rise == reach - 1 && seen[k].ready_rise == reach)
+        crossing = offsets[k];
+    end
+    $display("load exclusion: %0d trials, load_ready rose in %0d, copy edge %0d edges after the readies fell",
+             seen.size(), opened, reach);
+    if (crossing < 0)
+      fail("load exclusion: no release turned the slices idle on the copy edge");
+    else
+      $display("load exclusion: slices idle on the copy edge with rep_ready released on edge %0d", crossing);
+
+    // the load window closes on the copy edge
+    after_copy  = 0;
+    first_after = -1;
+    foreach (seen[k])
+      if (seen[k].load_rise >= 0 && (seen[k].load_fall < 0 || seen[k].load_fall > reach)) begin
+        after_copy++;
+        if (first_after < 0)
+          first_after = k;
+      end
+    if (after_copy > 0)
+      fail($sformatf("%s: load_ready high after the copy edge that set serve_enable (%0d of %0d trials)",
+                     when[first_after], after_copy, seen.size()));
+  endtask
+
   // ==========================================================================
   // Start
   // ==========================================================================
@@ -2623,22 +2824,23 @@ module rns_tb;
 
   function automatic real test_limit_ns(string name);
     case (name)
-      "workload":      return 30000.0;
-      "uncontended":   return 20000.0;
-      "collide":       return 30000.0;
-      "full":          return 30000.0;
-      "backpressure":  return 30000.0;
-      "load":          return 40000.0;
-      "ring":          return 60000.0;
-      "resets":        return 80000.0;
-      "power":         return 80000.0;
-      "order":         return 30000.0;
-      "random":        return 80000.0;
-      "reply_chip":    return 40000.0;
-      "serve_refusal": return 60000.0;
-      "reset_entry":   return 40000.0;
-      "chip_switch":   return 40000.0;
-      default:         return -1.0;
+      "workload":       return 30000.0;
+      "uncontended":    return 20000.0;
+      "collide":        return 30000.0;
+      "full":           return 30000.0;
+      "backpressure":   return 30000.0;
+      "load":           return 40000.0;
+      "ring":           return 60000.0;
+      "resets":         return 80000.0;
+      "power":          return 80000.0;
+      "order":          return 30000.0;
+      "random":         return 80000.0;
+      "reply_chip":     return 40000.0;
+      "serve_refusal":  return 60000.0;
+      "reset_entry":    return 40000.0;
+      "chip_switch":    return 40000.0;
+      "load_exclusion": return 40000.0;
+      default:          return -1.0;
     endcase
   endfunction
 
@@ -2708,21 +2910,22 @@ module rns_tb;
 
     foreach (tests[k]) begin
       case (tests[k])
-        "workload":      run_workload();
-        "uncontended":   run_uncontended();
-        "collide":       run_collide();
-        "full":          run_full();
-        "backpressure":  run_backpressure();
-        "load":          run_load();
-        "ring":          run_ring();
-        "resets":        run_resets();
-        "power":         run_power();
-        "order":         run_order();
-        "random":        run_random();
-        "reply_chip":    run_reply_chip();
-        "serve_refusal": run_serve_refusal();
-        "reset_entry":   run_reset_entry();
-        "chip_switch":   run_chip_switch();
+        "workload":       run_workload();
+        "uncontended":    run_uncontended();
+        "collide":        run_collide();
+        "full":           run_full();
+        "backpressure":   run_backpressure();
+        "load":           run_load();
+        "ring":           run_ring();
+        "resets":         run_resets();
+        "power":          run_power();
+        "order":          run_order();
+        "random":         run_random();
+        "reply_chip":     run_reply_chip();
+        "serve_refusal":  run_serve_refusal();
+        "reset_entry":    run_reset_entry();
+        "chip_switch":    run_chip_switch();
+        "load_exclusion": run_load_exclusion();
         default: ;
       endcase
       if (tests.size() > 1)
