@@ -26,6 +26,11 @@
 #    repair had already made BUFx16f; its last wire of 144 um took 62 ps,
 #    and setup was -6.9 ps (func and func_off, SS). In C4, with fixes 1
 #    and 2 alone, it was -7.7 ps after the Vt swaps.
+# 4. In C7 global placement left u_load_route/credit_back_q[3] in the
+#    north margin at (286, 305) um, 365 um from the load broadcast's gates
+#    at the west end of the channel that it feeds; its output ran there
+#    through six buffers and back east to u_slice3/load_valid, and setup
+#    on that path was -164.5 ps after the repair at global route.
 
 # True for a buffer of the library
 proc rns_is_buffer {inst} {
@@ -452,4 +457,178 @@ proc rns_split_long_wires {slack_limit wire_limit} {
             $text $index $cell [rns_um [lindex $place 0]] [rns_um [lindex $place 1]]]
   }
   return $index
+}
+
+# ---------------------------------------------------------------- 4
+# A register at the start of a path short of slack_limit ps of setup, whose
+# output reaches its one functional load through a chain of single-load
+# buffers over more than limit um, moves beside the end of the chain: the
+# buffers of the chain go, and its clock pin joins the clock net of the
+# register nearest to its new place when both clock nets come from the
+# same source through buffers only. Its scan-in and scan-out wires grow
+# instead, which repair_design buffers, and shift has the time. Returns
+# the names of the nets that changed or went, for rns_spef_without.
+proc rns_clock_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return "port [$bterm getName]"
+    }
+    set driver [rns_net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    if {![rns_is_buffer [$driver getInst]]} {
+      return "pin [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# True when a load pin leads to scan-in pins only, through buffers (the
+# hold buffers of the shift path)
+proc rns_scan_only {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {![rns_is_buffer $inst] || [[$inst findITerm Y] getNet] eq "NULL"} {
+    return 0
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {[llength [$net getBTerms]]} {
+    return 0
+  }
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal] && ![rns_scan_only $load]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc rns_registers_beside_loads {slack_limit limit} {
+  set block [ord::get_db_block]
+  set starts {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 \
+                  -endpoint_path_count 1 -slack_max $slack_limit] {
+    set start [get_property $path startpoint]
+    if {[get_ports -quiet [get_full_name $start]] ne ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+    if {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] getType] eq "CORE"
+        && ![dict exists $starts [$inst getName]]} {
+      dict set starts [$inst getName] [get_property $path slack]
+    }
+  }
+
+  # Registers of the same clock, for the new clock net
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] ne "NULL" && [[$inst findITerm CLK] getNet] ne "NULL"} {
+      lappend registers $inst
+    }
+  }
+
+  set changed {}
+  dict for {name slack} $starts {
+    set flop [$block findInst $name]
+    set output [$flop findITerm QN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      set output [$flop findITerm Q]
+    }
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set functional {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && ![rns_scan_only $iterm]} {
+        lappend functional $iterm
+      }
+    }
+    if {[llength $functional] != 1 || [llength [$net getBTerms]]} {
+      continue
+    }
+
+    # Buffers of one load each up to the chain's end, which stays
+    set chain {}
+    set iterm [lindex $functional 0]
+    while {[rns_is_buffer [$iterm getInst]]} {
+      set buffer [$iterm getInst]
+      set next [[$buffer findITerm Y] getNet]
+      if {$next eq "NULL" || [llength [$next getBTerms]] || [llength [$next getITerms]] != 2} {
+        break
+      }
+      lappend chain [$buffer getName]
+      foreach other [$next getITerms] {
+        if {[$other getInst] ne $buffer} {
+          set iterm $other
+        }
+      }
+    }
+    set anchor [$iterm getInst]
+    if {[[$anchor getMaster] getType] ne "CORE" || [llength $chain] == 0} {
+      continue
+    }
+    lassign [rns_centre $flop] fx fy
+    lassign [rns_centre $anchor] ax ay
+    set distance [rns_um [expr {abs($fx - $ax) + abs($fy - $ay)}]]
+    if {$distance <= $limit} {
+      continue
+    }
+
+    # Clock net of the nearest register of the same source
+    set clock [[$flop findITerm CLK] getNet]
+    set source [rns_clock_source $clock]
+    set nearest NULL
+    set best 0
+    foreach register $registers {
+      if {$register eq $flop} {
+        continue
+      }
+      lassign [rns_centre $register] rx ry
+      set gap [expr {abs($rx - $ax) + abs($ry - $ay)}]
+      if {$nearest eq "NULL" || $gap < $best} {
+        set candidate [[$register findITerm CLK] getNet]
+        if {$source ne "" && [rns_clock_source $candidate] eq $source} {
+          set nearest $register
+          set best $gap
+        }
+      }
+    }
+    if {$nearest eq "NULL"} {
+      puts "final_path_fixes: $name: no register of the same clock source near [$anchor getName], kept"
+      continue
+    }
+    set new_clock [[$nearest findITerm CLK] getNet]
+
+    foreach pin {D SI SE} {
+      set pin_term [$flop findITerm $pin]
+      if {$pin_term ne "NULL" && [$pin_term getNet] ne "NULL"} {
+        lappend changed [[$pin_term getNet] getName]
+      }
+    }
+    lappend changed [$net getName] [$clock getName] [$new_clock getName]
+    foreach buffer $chain {
+      set inst [$block findInst $buffer]
+      lappend changed [[[$inst findITerm Y] getNet] getName]
+    }
+    if {$new_clock ne $clock} {
+      [$flop findITerm CLK] disconnect
+      [$flop findITerm CLK] connect $new_clock
+    }
+    set box [$flop getBBox]
+    $flop setLocation [expr {$ax - ([$box xMax] - [$box xMin]) / 2}] [expr {$ay - ([$box yMax] - [$box yMin]) / 2}]
+    $flop setPlacementStatus PLACED
+    rns_remove_buffers $chain
+    puts [format "final_path_fixes: %s (slack %.1f ps) moved %.1f um beside %s at (%.2f, %.2f) um; buffers removed: %d (%s); clock pin from %s to %s (%s, from %s)" \
+            $name $slack $distance [$anchor getName] [rns_um $ax] [rns_um $ay] \
+            [llength $chain] [join $chain {, }] [$clock getName] [$new_clock getName] [$nearest getName] $source]
+  }
+  return [lsort -unique $changed]
 }

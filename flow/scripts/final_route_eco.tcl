@@ -103,10 +103,14 @@ remove_fillers
 set cells_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 
-# Scan-open gates beside their ANDs and repeaters on the long port nets
-# (final_path_fixes.tcl, fixes 1 and 2); the moved gates' nets are then
-# estimated and every other net keeps its extracted parasitics
-set changed [rns_clamp_gates_beside_ands 20]
+# Registers beside the loads of their long buffer chains, scan-open gates
+# beside their ANDs and repeaters on the long port nets
+# (final_path_fixes.tcl, fixes 4, 1 and 2); the changed nets are then
+# estimated and every other net keeps its extracted parasitics. The
+# registers are found from the timing of the routed wires, so they come
+# first.
+set changed [rns_registers_beside_loads $setup_margin 100]
+set changed [lsort -unique [concat $changed [rns_clamp_gates_beside_ands 20]]]
 if {[llength $changed]} {
   set kept_spef $::env(OBJECTS_DIR)/6_0_route_eco_kept.spef
   rns_spef_without $::env(RESULTS_DIR)/6_final.spef $kept_spef $changed
