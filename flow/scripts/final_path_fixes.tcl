@@ -374,33 +374,48 @@ proc rns_clear_of_macros {point} {
   return [list $x $y]
 }
 
-# The point halfway along one of the two L-shaped paths from a to b,
-# clear of the macros, or an empty list
+# The point halfway along one of the two L-shaped paths from a to b, clear
+# of the macros, or an empty list. A point that lies clear as it stands
+# comes first; one inside a macro's halo moves out only when its nearest
+# side is within 20 um, since a point pushed farther lies off both paths
+# (C7: a repeater pushed 105 um west out of u_slice2, whose input wire
+# then ran 745 um with 540 ps of slew, setup -100.1 ps at the final
+# report, where the other L-shaped path's halfway point lay clear in the
+# gap east of the slice).
 proc rns_halfway {a b} {
   lassign $a ax ay
   lassign $b bx by
   set half [expr {(abs($bx - $ax) + abs($by - $ay)) / 2}]
+  set points {}
   foreach first {x y} {
     if {$first eq "x"} {
       set leg [expr {abs($bx - $ax)}]
       if {$half <= $leg} {
-        set point [list [expr {$ax + ($bx > $ax ? $half : -$half)}] $ay]
+        lappend points [list [expr {$ax + ($bx > $ax ? $half : -$half)}] $ay]
       } else {
         set rest [expr {$half - $leg}]
-        set point [list $bx [expr {$ay + ($by > $ay ? $rest : -$rest)}]]
+        lappend points [list $bx [expr {$ay + ($by > $ay ? $rest : -$rest)}]]
       }
     } else {
       set leg [expr {abs($by - $ay)}]
       if {$half <= $leg} {
-        set point [list $ax [expr {$ay + ($by > $ay ? $half : -$half)}]]
+        lappend points [list $ax [expr {$ay + ($by > $ay ? $half : -$half)}]]
       } else {
         set rest [expr {$half - $leg}]
-        set point [list [expr {$ax + ($bx > $ax ? $rest : -$rest)}] $by]
+        lappend points [list [expr {$ax + ($bx > $ax ? $rest : -$rest)}] $by]
       }
     }
-    set point [rns_clear_of_macros $point]
-    if {[llength $point]} {
+  }
+  foreach point $points {
+    if {![llength [rns_in_macro {*}$point]]} {
       return $point
+    }
+  }
+  set limit [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach point $points {
+    set moved [rns_clear_of_macros $point]
+    if {[llength $moved] && abs([lindex $moved 0] - [lindex $point 0]) + abs([lindex $moved 1] - [lindex $point 1]) <= $limit} {
+      return $moved
     }
   }
   return {}
@@ -465,9 +480,12 @@ proc rns_split_long_wires {slack_limit wire_limit} {
 # buffers over more than limit um, moves beside the end of the chain: the
 # buffers of the chain go, and its clock pin joins the clock net of the
 # register nearest to its new place when both clock nets come from the
-# same source through buffers only. Its scan-in and scan-out wires grow
-# instead, which repair_design buffers, and shift has the time. Returns
-# the names of the nets that changed or went, for rns_spef_without.
+# same source through buffers only, and its scan enable that register's
+# scan_en net. Its scan-in and scan-out wires grow instead, which
+# repair_design buffers, and shift has the time. Returns the names of the
+# nets that changed or went, for rns_spef_without.
+
+# The first cell other than a buffer ahead of a clock net, or its port
 proc rns_clock_source {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -607,6 +625,20 @@ proc rns_registers_beside_loads {slack_limit limit} {
     }
     set new_clock [[$nearest findITerm CLK] getNet]
 
+    # The scan enable follows, as for the scan-open gates: on the net that
+    # it had, the moved register was a long branch (C7: 572 ps of slew at
+    # the moved credit_back_q[2] and [3] SE pins)
+    set enable NULL
+    set new_enable NULL
+    if {[$flop findITerm SE] ne "NULL" && [$nearest findITerm SE] ne "NULL"} {
+      set enable [[$flop findITerm SE] getNet]
+      set new_enable [[$nearest findITerm SE] getNet]
+      if {$enable eq "NULL" || $new_enable eq "NULL" || $enable eq $new_enable
+          || ![rns_from_port $enable scan_en] || ![rns_from_port $new_enable scan_en]} {
+        set new_enable NULL
+      }
+    }
+
     foreach pin {D SI SE} {
       set pin_term [$flop findITerm $pin]
       if {$pin_term ne "NULL" && [$pin_term getNet] ne "NULL"} {
@@ -622,13 +654,20 @@ proc rns_registers_beside_loads {slack_limit limit} {
       [$flop findITerm CLK] disconnect
       [$flop findITerm CLK] connect $new_clock
     }
+    set enable_text "kept"
+    if {$new_enable ne "NULL"} {
+      lappend changed [$new_enable getName]
+      [$flop findITerm SE] disconnect
+      [$flop findITerm SE] connect $new_enable
+      set enable_text "from [$enable getName] to [$new_enable getName]"
+    }
     set box [$flop getBBox]
     $flop setLocation [expr {$ax - ([$box xMax] - [$box xMin]) / 2}] [expr {$ay - ([$box yMax] - [$box yMin]) / 2}]
     $flop setPlacementStatus PLACED
     rns_remove_buffers $chain
-    puts [format "final_path_fixes: %s (slack %.1f ps) moved %.1f um beside %s at (%.2f, %.2f) um; buffers removed: %d (%s); clock pin from %s to %s (%s, from %s)" \
+    puts [format "final_path_fixes: %s (slack %.1f ps) moved %.1f um beside %s at (%.2f, %.2f) um; buffers removed: %d (%s); clock pin from %s to %s (%s, from %s); scan enable %s" \
             $name $slack $distance [$anchor getName] [rns_um $ax] [rns_um $ay] \
-            [llength $chain] [join $chain {, }] [$clock getName] [$new_clock getName] [$nearest getName] $source]
+            [llength $chain] [join $chain {, }] [$clock getName] [$new_clock getName] [$nearest getName] $source $enable_text]
   }
   return [lsort -unique $changed]
 }
