@@ -82,7 +82,7 @@ reason = "the three status bits back to the ring, each a level through rns_sync"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.xfer_data_q"]
-to     = ["u_ring.chip_id", "u_ring.serve_enable", "u_req_route.ready_q", "u_load_route.ready_q", "u_load_route.open_q"]
+to     = ["u_ring.chip_id", "u_ring.serve_enable", "u_req_route.ready_q", "u_load_route.load_ready", "u_load_route.open_q"]
 reason = "handshake data, held from before the request toggles until it is acknowledged; the core copies it on the synchronised request, and the request readies and the load window read it on that edge as the copy's next value"
 
 # ---------------------------------------------------------------- structure
