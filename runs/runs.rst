@@ -473,3 +473,36 @@ banks.
      - clean (422 windows); 0 router violations; IR ``VDD`` 1.57%; SIGNOFF PASS, 28 checks (``record`` renewed, not judged); flat timing 18 of 18 items met
      - 5,086
      - ``c6_closure.rst``
+   * - C7 slice
+     - rns_slice
+     - clone at 4d39f75 with C6's build: every slice stage kept, views equal C6's
+     - GDS; full sign-off (bench with ``load_exclusion``)
+     - +3.7 (sign-off)
+     - 0 (sign-off)
+     - +3.9 (sign-off)
+     - 0
+     - SIGNOFF PASS, 28 checks, every figure as C6
+     - 5,095
+     - ``c7_c8_closure.rst``
+   * - C7 top
+     - rns_top
+     - same clone, top from synthesis on 562bf84's RTL; last stage with the route ECO of 0c3dcc3 (fix 4)
+     - final report after the route ECO; stopped in the first Vt-swap pass
+     - -164.6 (after the repair at global route), -191.1 (routed), -100.1 (final report after the route ECO)
+     - -479 (final report)
+     - not judged
+     - 0
+     - not run; 5 pins over the slew limit at the final report
+     - not recorded
+     - ``c7_c8_closure.rst``
+   * - C8 top
+     - rns_top
+     - same clone at bd768a0: the last stage again on C7's route (halfway repeaters at clear points, moved registers on their neighbour's ``scan_en`` net)
+     - GDS; full sign-off (``--record``)
+     - +16.8 (sign-off)
+     - 0 (sign-off)
+     - +5.0 (sign-off)
+     - 0
+     - clean (422 windows); 2 M2 spacing violations (``routing``); 2 pins over the slew limit; SIGNOFF FAIL (``electrical``, ``routing``, ``crossings``); flat timing 18 of 18 items met
+     - 5,161
+     - ``c7_c8_closure.rst``

@@ -16,58 +16,71 @@ The design is built in ASAP7 with OpenROAD-flow-scripts as eight hardened
 0.63 V, 100 C. The specification is [doc/specification.rst](doc/specification.rst),
 the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-<img src="runs/rns_top_c6_route.png" width="480" alt="routed top">
+<img src="runs/rns_top_c8_route.png" width="480" alt="routed top">
 
-*The routed top of run C6 with the eight slices merged, metal layers only
+*The routed top of run C8 with the eight slices merged, metal layers only
 (`flow/scripts/gds_image.py`): two rows of four slices, the 12 um channels
 between them and the north band with the reply merge, the ring and the
 sequencer.*
 
 ## Status
 
-Run C6 is the run of record. Both levels pass sign-off. C3 rebuilt both
-levels after the top's RTL change at cc374dc (the chip number of the
-replies and the request readies) in a fresh clone with an empty `build/`;
-its slice passed, and its top missed setup on the scan hop into
-`u_slice4` (-128.7 ps) and on `load_valid` into `u_slice3` (-6.9 ps) and
-the slew limit at `scan_out[7]`. The cause was placement: the OR gate that
-opens `u_clamp3`'s `scan_out` clamps stood 180 um from its ANDs, and two
-long nets ran on single resistive runs. The top's route ECO now moves such
-a gate beside its ANDs on its slice's `scan_en` net, puts repeaters on the
-long `scan_out` nets and on the long wires of the paths within 60 ps of
-setup, and the top's Vt-swap passes swap three cells a path
-(`flow/scripts/final_path_fixes.tcl`, 2fce05f, fdc9fbc, 1b4cbf3). C4 and
-C5 were the two runs on the way (C4 missed -7.7 ps and the slew at the
-moved gate's `scan_en` pin, C5 the slew alone). C6 ran `make signoff` at
-1b4cbf3 in a clone that kept C3's stages 1 to 5 of both levels (the stage
-stamps found their inputs unchanged) and ran the last stage of both levels
-again. The design is still not signed off on the slice timing views
-against flat timing (`view_timing` in `signoff/pending`, after three
-attempts), and release 1.0 is not made. Record:
-[runs/c6_closure.rst](runs/c6_closure.rst), with C3 in
-[runs/c3_closure.rst](runs/c3_closure.rst).
+The RTL changed at 562bf84 (the load window, below), so the top was built
+again: run C7 from synthesis, in a clone at 4d39f75 that kept every slice
+stage of C6, and C8, the top's last stage again on C7's route with the
+route ECO mended (0c3dcc3, bd768a0). C8 is the newest layout, and the top
+is not signed off on it. Its sign-off failed on three checks: `electrical`
+(2 pins over the 320 ps slew limit), `routing` (2 M2 spacing violations
+against `u_slice1`'s obstruction) and `crossings`, whose configuration
+named the load window's ready register by its RTL name. With the name
+mended (79dfb9d) the crossings check alone passes on C8; the other two
+misses stand in `signoff/pending` with their figures. Setup and hold, IR
+drop, DRC, LVS, equivalence and every other check pass on C8. The slice is
+unchanged and passes. C6 is the last layout on which both levels passed
+sign-off, on the RTL before 562bf84. Record:
+[runs/c7_c8_closure.rst](runs/c7_c8_closure.rst), with C6 in
+[runs/c6_closure.rst](runs/c6_closure.rst).
 
-- Slice `rns_slice`: **SIGNOFF PASS**, 28 checks, none pending (C6; the
-  layout and every figure as in C3, C2 and S12), and the release run
-  (`--release`) passed on C3. Setup +3.7 ps at SS, hold +3.9 ps at FF, IR
-  `VDD` 0.26% and `VSS` 0.45%, DRC, LVS and routing clean, die area
-  19,600 um2 (goal met). Excerpts:
-  [runs/rns_slice_signoff_c6.txt](runs/rns_slice_signoff_c6.txt),
+The cause of C7's work was placement: global placement left the register
+of slice 3's returned load credit 365 um from the gates that it feeds, and
+`load_valid` into `u_slice3` missed setup by 191.1 ps on the routed wires.
+The route ECO now moves such a register beside its loads
+(`flow/scripts/final_path_fixes.tcl`, fix 4), which took that path from
+-191.1 ps to within the margin. C7's own last stage then read -100.1 ps
+at a repeater that the route ECO had pushed far off its path, and 572 ps
+of slew at the moved registers' scan enables; both are mended in C8.
+C8's misses are on nets of the route ECO's new detailed route.
+
+- Slice `rns_slice`: **SIGNOFF PASS**, 28 checks, none pending, with the
+  bench of 4d39f75 (its layout and every figure as in C6, C3, C2 and S12;
+  1,212 s), and the release run (`--release`) passed on C3. Setup +3.7 ps
+  at SS, hold +3.9 ps at FF, IR `VDD` 0.26% and `VSS` 0.45%, DRC, LVS and
+  routing clean, die area 19,600 um2 (goal met). Excerpts:
+  [runs/rns_slice_signoff_c7.txt](runs/rns_slice_signoff_c7.txt),
   [runs/rns_slice_release_c3.txt](runs/rns_slice_release_c3.txt).
-- Top `rns_top`: **SIGNOFF PASS** (C6, 2,883 s), 28 checks, none pending; `record`
-  was not judged, since the run renewed the recorded figures (`--record`). Setup +17.0 ps at
-  SS, +182.2 at TT and +263.6 at FF (`func` and `func_off`), hold +15.2 ps
-  at SS and +7.5 ps at FF; slew and capacitance within limits; IR `VDD`
-  1.57%, `VDDS` 1.35%, `VSS` 1.18% (limit 1.8%); LVS and routing clean, DRC
-  clean on the tool's 422 windows; port skew 23.7, 15.1 and 23.9 ps at SS,
-  TT and FF; power 154.4 mW; die area 210,800 um2 (goal met). Excerpt:
-  [runs/rns_top_signoff_c6.txt](runs/rns_top_signoff_c6.txt).
-- The slice timing views against flat timing: 13 of 240 rows optimistic
-  by more than 5 ps on C6's layout (worst +18.3 ps, hold into `u_slice7`),
-  against 14 on C3's and 19 on C2's. Flat timing of both levels meets all
-  18 items (setup +16.2 ps at SS, hold +3.9 ps at FF).
+- Top `rns_top` on C8: **SIGNOFF FAIL** (2,867 s), 25 of 28 checks
+  pass. `electrical`: 2 pins over the 320 ps slew limit
+  (`u_reply_merge/capture_data_q[1121]/SI` 369.8 ps and
+  `u_reply_merge/g_column[1].u_link/_218_/B` 360.8 ps at SS); `routing`: 2
+  M2 spacing violations at x = 164.01 um against `u_slice1`'s
+  obstruction; `crossings`: the configuration's register name (passes
+  alone after 79dfb9d). Setup +16.8 ps at SS, +194.6 at TT and +274.5 at FF (`func` and
+  `func_off`), `shift` +711.6 ps; hold +16.2 ps at SS, +9.8 at TT, +5.0 at
+  FF; IR `VDD` 1.59%, `VDDS` 1.35%, `VSS` 1.18%; LVS clean, DRC clean on
+  the tool's 422 windows; port skew up to 35.0 ps; power 154.6 mW. Excerpt:
+  [runs/rns_top_signoff_c8.txt](runs/rns_top_signoff_c8.txt). C6, on the
+  RTL before 562bf84: **SIGNOFF PASS**, 28 checks
+  ([runs/rns_top_signoff_c6.txt](runs/rns_top_signoff_c6.txt)).
+- The own scripts on C8: flat timing of both levels meets all 18 items
+  (setup +18.2 ps at SS, hold +3.9 ps at FF); scan shift of the nine top
+  chains 9 of 9 (63,890 flops); clamps 2,288 of 2,288; the targets, the
+  cell counts and the UPF names pass; the four-state power cycle passes; the IR split at 1.25 times the
+  workload meets every rail (`VDD` 1.989%, `VDDS` 1.922%, `VSS` 2.001%)
+  and both shares. The slice
+  timing views against flat timing: 23 of 240 rows optimistic by more than
+  5 ps (worst +11.1 ps, hold out of `u_slice0` at FF), against 13 on C6.
 
-The RTL is frozen at commit f6fed17 and has changed three times since: at
+The RTL is frozen at commit f6fed17 and has changed four times since: at
 8d3b7bc (reply merge by column, for finding L1), at c5ece0e (the
 sequencer's state register kept out of Yosys's FSM recoding, so that the
 netlist can be compared with the RTL register by register; no change of
@@ -80,7 +93,13 @@ is taken after the edge at which the copy clears `serve_enable`
 unchanged. The minimum length of `rst_n` is now 5 `core_clk` cycles
 (interface specification, section 8.1), the length at which the
 synchronizer closes every port before `rst_n` rises; at the former 3
-cycles a request offered as `rst_n` rose was taken and then lost. A later
+cycles a request offered as `rst_n` rose was taken and then lost. At
+562bf84 the load window is loaded from the copy's next value as well, so
+`load_ready` falls on the edge at which the copy sets `serve_enable` and
+is never high in the same cycle as a request ready (interface
+specification, sections 4.1 and 5); before, it fell one edge later, and
+with the slices turning idle on that edge all three readies were high
+together for one cycle (bench test `load_exclusion`, 4d39f75). A later
 RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
@@ -112,25 +131,25 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 | Slice clock latency at SS | | 361 to 456 ps, mean 404 ps | `make targets-report`, S11 |
 | Top global route | no overflow | 0 in 8 minutes (T14: 0 in 9) | T15 |
 | Top hold after the tree | 0 | +5.0 ps with 1,082 buffers on 392 endpoints (flow, placement parasitics; T14 651 on 869) | T15 |
-| Top setup, hold at sign-off | 0 | met: setup +17.0 ps at SS, +182.2 at TT, +263.6 at FF (`func` and `func_off`), `shift` +722.2 ps; hold +15.2 ps at SS, +14.7 at TT, +7.5 at FF (`func_off` +16.9 at SS); TNS 0. C3 missed -128.7 ps (scan hop into `u_slice4`) and -6.9 ps (`load_valid` into `u_slice3`), C4 -7.7 ps | sign-off, C6 |
-| Top slew, capacitance at sign-off | Liberty and SDC limits | met in every mode and corner. C3 missed at `scan_out[7]` (357.3 ps at SS), C4 and C5 at the moved `u_clamp7/u_scan_open/B` (422.6 ps) | sign-off, C6 |
-| Top IR drop at sign-off, own share | 1.8% per rail | `VDD` 1.57% (11.0 mV at `place10428`, west margin), `VDDS` 1.35%, `VSS` 1.18%, with the specification's bump plan; C1 `VDD` 1.83% before the west margin's straps ([runs/rns_top_c6_ir_vdd.png](runs/rns_top_c6_ir_vdd.png), [runs/rns_top_c1_ir_vdd.png](runs/rns_top_c1_ir_vdd.png)) | sign-off, C6 |
-| Top LVS, routing | clean | LVS pass (0 of 36,011 nets open); 0 router violations | sign-off, C6 |
-| Top DRC | clean | clean on 422 of 2,108 windows (the tool's sample) | sign-off, C6 |
-| Top power at the workload | | 154.4 mW (C3: 154.4) | sign-off, C6 |
-| Top SLVT share | at most 25% | 13.81% of cells, 12.28% of area | `make targets-report`, C6 |
-| Top clock balanced to slice latency (R7) | within 62 ps of the mean | port skew 23.7 ps at SS, 15.1 ps at TT, 23.9 ps at FF (C3: 24.1, 14.0, 22.9) | sign-off, C6 |
+| Top setup, hold at sign-off | 0 | C8 met: setup +16.8 ps at SS, +194.6 at TT, +274.5 at FF (`func` and `func_off`), `shift` +711.6 ps; hold +16.2 ps at SS, +9.8 at TT, +5.0 at FF; TNS 0. C7's route missed -191.1 ps at `u_slice3/load_valid` before the route ECO; C6, on the RTL before 562bf84, met (+17.0 ps, hold +7.5 ps at FF) | sign-off, C8 |
+| Top slew, capacitance at sign-off | Liberty and SDC limits | C8 **missed**: 2 pins over the 320 ps slew limit (`u_reply_merge/capture_data_q[1121]/SI` 369.8 ps, `u_reply_merge/g_column[1].u_link/_218_/B` 360.8 ps at SS), pending; capacitance met. C6 met in every mode and corner | sign-off, C8 |
+| Top IR drop at sign-off, own share | 1.8% per rail | `VDD` 1.59% (11.1 mV at `wire14344`, west margin), `VDDS` 1.35%, `VSS` 1.18%, with the specification's bump plan; C6 1.57, 1.35 and 1.18%; C1 `VDD` 1.83% before the west margin's straps ([runs/rns_top_c6_ir_vdd.png](runs/rns_top_c6_ir_vdd.png), [runs/rns_top_c1_ir_vdd.png](runs/rns_top_c1_ir_vdd.png)) | sign-off, C8 |
+| Top LVS, routing | clean | LVS pass; routing **missed**: 2 M2 spacing violations at x = 164.01 um against `u_slice1`'s obstruction (`net13843`, `net21170`), pending. C6 clean | sign-off, C8 |
+| Top DRC | clean | clean on 422 of 2,108 windows (the tool's sample) | sign-off, C8 |
+| Top power at the workload | | 154.6 mW (C6: 154.4) | sign-off, C8 |
+| Top SLVT share | at most 25% | 13.77% of cells, 12.43% of area | `make targets-report`, C8 |
+| Top clock balanced to slice latency (R7) | within 62 ps of the mean | port skew up to 35.0 ps (C6: 23.7 ps at SS, 15.1 at TT, 23.9 at FF) | sign-off, C8 |
 | Scan shift, slice | every chain | 8 of 8 chains, 7,422 flops | `make checks`, S11 |
-| Scan shift, nine top chains | every chain | 9 of 9, 63,890 flops, 8,302 cycles on the final netlists (1,713 s); the planted `iso_n`-only clamp fails (1,774 s) | `make check-scan-top`, C6 |
-| Slice outputs clamped | every one | 2,288 of 2,288 on the final netlists; the bypassed clamp fails (2,287 of 2,288) | `make check-clamps`, C6 ([runs/c6_release_checks.txt](runs/c6_release_checks.txt)) |
+| Scan shift, nine top chains | every chain | 9 of 9, 63,890 flops, 8,302 cycles on the final netlists (1,778 s); the planted `iso_n`-only clamp fails (1,802 s) | `make check-scan-top`, C8 |
+| Slice outputs clamped | every one | 2,288 of 2,288 on the final netlists; the bypassed clamp fails (2,287 of 2,288) | `make check-clamps`, C8 |
 | Four-state, slice reset | control outputs known | pass on the routed slice | `make checks`, S11 |
-| Four-state, top power cycle | top outputs known, served after | pass on the final netlists of both levels (7 reply beats correct); the open clamp fails | `make check-four-state`, C6 ([runs/c6_release_checks.txt](runs/c6_release_checks.txt)) |
-| Flat timing across both levels | met | 18 of 18 items met between registers and macros: setup +16.2 ps (slow), hold +3.9 ps (fast); port paths printed apart, not judged (worst -3.1 ps of hold in `shift` slow from `pwr_off_req`, where sign-off meets it). C3 violated 3 items, C4 2 (setup -8.4 ps slow); the cut-period fault fails | `make flat-timing`, C6 |
-| Slice views against flat timing | views within 5 ps of flat timing, or pessimistic | 13 of 240 rows optimistic by more than 5 ps, worst +18.3 ps (hold into `u_slice7`); C3 14 rows, C2 19. The planted fault fails; open after three attempts (`view_timing`) | `make view-timing`, C6 (views of V1) |
-| Die area | 19,600 um2 slice, 210,800 um2 top | 19,600 and 210,800 um2; both goals pass | sign-off, C6 |
-| Cells by kind | 24,000 a slice and 16,000 in the top planned | slice 25,114 synthesized, 32,299 routed (6,006 hold buffers, 1,782 repair, 1,168 clock tree); top 21,256 and 33,468 (4,689 hold, 7,871 repair, 2,288 clamps, 609 clock tree, 242 delay chains, 21 other: the route ECO's 9 port and 12 path repeaters); 291,860 in all | `make cell-kinds`, C6 |
-| UPF names | every name in the final netlist, isolation instances equal to the clamps | pass, 2,288 isolation instances against 2,288 clamps; the misspelt clamp fails | `make check-upf`, C6 |
-| IR drop split by level | 3% per rail at 1.25 times the workload; slice 0.75%, top 2.25% | `VDD` 1.961% (top cells), `VDDS` 1.922% (slice 0.301%, top pins 1.621%), `VSS` 2.000% (slice 0.568%, top pins 1.432%, top cells 1.419%): every rail and both shares met, with the whole bench run's activity on both final netlists | `make ir-split`, C6 |
+| Four-state, top power cycle | top outputs known, served after | pass on the final netlists of both levels (7 reply beats correct); the open clamp fails | `make check-four-state`, C8 |
+| Flat timing across both levels | met | 18 of 18 items met between registers and macros: setup +18.2 ps (slow), hold +3.9 ps (fast); port paths printed apart, not judged. C3 violated 3 items, C4 2; the cut-period fault fails | `make flat-timing`, C8 |
+| Slice views against flat timing | views within 5 ps of flat timing, or pessimistic | 23 of 240 rows optimistic by more than 5 ps, worst +11.1 ps (hold out of `u_slice0` at FF); C6 13 rows (worst +18.3 ps), C3 14, C2 19. The planted fault fails; open after three attempts (`view_timing`) | `make view-timing`, C8 (views of V1) |
+| Die area | 19,600 um2 slice, 210,800 um2 top | 19,600 and 210,800 um2; both goals pass | sign-off, C7 (slice) and C8 |
+| Cells by kind | 24,000 a slice and 16,000 in the top planned | slice 25,114 synthesized, 32,299 routed (6,006 hold buffers, 1,782 repair, 1,168 clock tree); top 21,256 and 34,072 (5,166 hold, 7,974 repair, 2,288 clamps, 617 clock tree, 252 delay chains, 27 other: the route ECO's 9 port and 18 path repeaters); 292,464 in all | `make cell-kinds`, C8 |
+| UPF names | every name in the final netlist, isolation instances equal to the clamps | pass, 2,288 isolation instances against 2,288 clamps; the misspelt clamp fails | `make check-upf`, C8 |
+| IR drop split by level | 3% per rail at 1.25 times the workload; slice 0.75%, top 2.25% | `VDD` 1.989% (top cells), `VDDS` 1.922% (slice 0.301%, top pins 1.621%), `VSS` 2.001% (slice 0.568%, top pins 1.433%, top cells 1.373%): every rail and both shares met, with the whole bench run's activity on both final netlists | `make ir-split`, C8 |
 
 ## Closed and open
 
@@ -138,25 +157,31 @@ Closed: specification, interface and design review (findings R1 to R8, C1
 to C5 and L1 fixed), Murphi models, the RTL of both levels and its freeze,
 the self-checking testbench with coverage above 90%, constraints by mode,
 the slice flow to GDS with its tree balance and ECO stages and its sign-off
-(C6; C3 also with `--release`), the top's scan stitching, grid by domain,
-clock tree balance, routing, route ECO and sign-off (C6), the IR split at
-the workload run's activity, the hand-off set (`make handoff`), the UPF
-name check, the cell counts by kind, and the project's own checks, each
-with its failing case. The chip number of the replies, the request readies
-after a ring update or reset and the `rst_n` minimum (cc374dc, tests
-`reply_chip`, `serve_refusal`, `reset_entry` and `chip_switch`) are mended
-in the RTL, the documents and the bench, and both levels are signed off on
-the mended RTL (C6).
+(C7; C3 also with `--release`), the top's scan stitching, grid by domain,
+clock tree balance and routing, the IR split at the workload run's
+activity, the hand-off set (`make handoff`, on C6), the UPF name check, the
+cell counts by kind, and the project's own checks, each with its failing
+case. The chip number of the replies, the request readies after a ring
+update or reset, the `rst_n` minimum (cc374dc) and the load window
+(562bf84, test `load_exclusion`) are mended in the RTL, the documents and
+the bench.
 
 Open, with the runs that show them:
 
+- The top on the mended load window (C8) is not signed off: 2 pins over
+  the slew limit and 2 M2 spacing violations, both on nets of the route
+  ECO's new detailed route (`signoff/pending`), and the crossings check,
+  whose configuration is mended (79dfb9d) and passes alone on C8. A full
+  sign-off of a layout with all three passing has not run.
 - The slice views against flat timing (`view_timing` in `signoff/pending`):
-  13 of 240 rows optimistic by more than 5 ps on C6 (14 on C3, 19 on C2)
-  after three attempts (runs V1 to V3). The design is not signed
+  23 of 240 rows optimistic by more than 5 ps on C8 (13 on C6, 14 on C3,
+  19 on C2) after three attempts (runs V1 to V3). The design is not signed
   off on this item, and `make signoff` fails on it.
 - Release 1.0 has not been made (see Release).
 - No single `make signoff` has yet run from an empty `build/` to its
-  summary without a stop: C6 kept C3's stages 1 to 5 (Status).
+  summary without a stop: C7 kept C6's slice stages, and C8's top sign-off
+  and own scripts ran by hand beside the slice's sign-off of 4d39f75.
+- `make handoff` has not run on C8's databases (its last run is on C6's).
 
 ## Cell budget
 
@@ -290,6 +315,16 @@ floorplan's long nets, and no saving was measured for them.
   route ECO estimated `load_valid` into `u_slice3` above +20 ps and routed
   it at -42.3 ps; the Vt-swap passes, three cells a path at the top,
   closed C6's -11.4 ps in their first pass.
+- The route ECO moves a register beside its loads only after routing
+  (fix 4); global placement still puts it where C7 had it. The moved
+  register's clock pin joins its new neighbour's clock net, so its latency
+  is that net's, and its scan-in and scan-out wires grow (C8: 425 to 915
+  um, buffered by the repair). A long wire whose halfway points both lie
+  inside a slice gets no repeater (C8: two).
+- The route ECO's new detailed route routes every net again, and C8's
+  final report read -54.6 ps where the route ECO had estimated +27.6 ps;
+  the Vt-swap passes closed it (33, 11, 1 and 0 swaps). Its two slew
+  misses and two spacing violations are on nets that it routed.
 - The bench's twelve runs are the most that sign-off's design check allows,
   so `+test` takes several names joined by commas, and `reply_chip`,
   `serve_refusal` and `reset_entry` run after `ring` and `resets` in the same
@@ -299,6 +334,26 @@ floorplan's long nets, and no saving was measured for them.
   transfer (the late request is answered correctly); the same write with a
   new `chip_id` and the ring reset do. Requests for one node under two chip
   numbers meeting in one table entry are not driven.
+- `load_exclusion` aims its sweep from two probe trials and relies on
+  `ring_clk` being exactly 8 `core_clk` periods, so that every trial
+  meets the copy edge at the same distance; it fails if the copy edge
+  moves between trials. The every-edge check of `load_ready` against the
+  request readies fires only in the trial whose slices turn idle on the
+  copy edge, and the check that `load_ready` is low from the copy edge on
+  catches every opened trial of the old RTL.
+- A core reset that comes while the ring's transfer request and the
+  core's acknowledge are both high can leave the handshake one phase
+  behind: the ring then toggles its request on every `ring_clk` edge
+  against the acknowledge of the phase before, and a round takes 16
+  `core_clk` edges instead of 48. A probe bound into `rns_ring` in a
+  scratch build of the bench showed it in the `random` runs with seeds 3,
+  4 and 7 at 562bf84 (in seed 7 the first such reset was followed by
+  48-edge rounds again, the second was not). Every value still
+  arrives, and the capture stays safe because the core captures within
+  5 ns of the request, before the next `ring_clk` edge (interface
+  specification, section 7.4), but the stability of the transfer data then
+  rests on that clock ratio and not on the acknowledge. The RTL is not
+  changed for it here.
 
 ## Tools
 
@@ -322,8 +377,8 @@ both levels, the slice flow through placement with its placed checks, the
 floorplan and scan check and the placed-fault case, early sign-off of the
 placed slice and of the top's synthesized netlist, and the project's own
 checks (slice scan shift, clamps, four-state power cycle and slice reset),
-each with its failing case. A run of commit 28ebc16 from a clean clone with
-an empty HOME passed in 658 s on this machine; the nine-chain top scan is
+each with its failing case. A run of commit bd768a0 from a clean clone with
+an empty HOME passed in 667 s on this machine; the nine-chain top scan is
 left out there with a notice, since CI does not place the top.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS: the slice
@@ -336,7 +391,9 @@ script passes, and `build/signoff_run/summary.txt` holds the verdicts and
 each step's wall time. It runs outside CI and takes several hours.
 `TOP_RECORD=1 make signoff` runs the top's sign-off with `--record`, after
 a change that moves the top's main figures; `runs/signoff.csv` is then
-committed (C6, after the RTL change and the route ECO).
+committed (C6, after the RTL change and the route ECO). C8's sign-off
+also ran with `--record`, but its figures are not committed, since C8 is
+not signed off: `runs/signoff.csv` holds C6's.
 `make handoff` then collects the hand-off set into `build/handoff/` with its
 manifest (Remote Node Server Integration Notes).
 
@@ -350,10 +407,12 @@ Other targets: `make bench`, `make mutants`, `make model`,
 
 ## Release
 
-Release 1.0 is not made: it is not signed off on the slice views against
-flat timing (`view_timing`, open after three attempts). Both levels pass
-sign-off on C6's layout (Status). The slice's release run passes on C3,
-whose slice layout C6 keeps
+Release 1.0 is not made: the top is not signed off on the mended load
+window (C8: slew and routing pending), and the design is not signed off on
+the slice views against flat timing (`view_timing`, open after three
+attempts). Both levels passed sign-off on C6's layout, on the RTL before
+562bf84 (Status). The slice's release run passes on C3, whose slice layout
+C6, C7 and C8 keep
 ([runs/rns_slice_release_c3.txt](runs/rns_slice_release_c3.txt)).
 `make handoff` on C6's databases built the 22 files of the hand-off set
 (HANDOFF PASS, sizes and hashes in
