@@ -115,8 +115,8 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 |---|---|---|---|
 | Reply throughput, hot-node workload | at least 0.98 beat/cycle | 1.00 | sign-off bench |
 | Uncontended latency, request to first beat | at most 12 cycles | 11 | sign-off bench |
-| Coverage, lines and branches over the bench runs | at least 90% each | pass, no exclusion: top 98.63% and 97.39%, slice 98.50% and 96.67% | sign-off, C6 |
-| Mutants, both levels | the specification's counts | pass: top 28 of 30 (control 19 of 20), slice 29 of 30 (control 18 of 20) | sign-off, C6 |
+| Coverage, lines and branches over the bench runs | at least 90% each | pass, no exclusion: top 98.63% and 97.39%, slice 98.50% and 96.67% | sign-off, C8 (top) and C7 (slice) |
+| Mutants, both levels | the specification's counts | pass: top 28 of 30 (control 19 of 20), slice 29 of 30 (control 18 of 20) | sign-off, C8 (top) and C7 (slice) |
 | Slice setup, SS, 5% OCV, 30 ps, both modes | WNS 0 | +3.7 ps (func), +2.6 ns (shift) | sign-off, S11 and S12 |
 | Slice hold, every corner | 0 | +3.9 ps (FF) | sign-off, S11 and S12 |
 | Slice port-register skew | within 62.5 ps of the mean | met | sign-off, S11 |
