@@ -195,7 +195,8 @@ power cycle and the slice's reset, the UPF names, the targets (top SLVT
 13.77% of cells) and the cell counts pass, and so do their planted faults.
 IR split at 1.25 times the workload: ``VDD`` 1.989%, ``VDDS`` 1.922%
 (slice 0.301%), ``VSS`` 2.001% (slice 0.568%), every rail and both shares
-met (2,847 s).
+met (2,847 s). Every planted fault of the own scripts fails as it must;
+the verdicts and wall times are in ``c8_signoff_summary.txt``.
 
 What was not done
 =================
