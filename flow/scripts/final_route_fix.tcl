@@ -1,6 +1,6 @@
 # ============================================================================
-# final_route_fix.tcl : a new route for the nets that the route ECO left in
-#                       violation
+# final_route_fix.tcl : slew fixes and a new route for the nets that the
+#                       route ECO left in violation
 # ============================================================================
 
 # The route ECO's detailed route (final_route_eco.tcl) ends with a few
@@ -10,58 +10,299 @@
 # u_reply_merge/g_column[1].u_link/net15921 at u_slice1's west outline. A
 # second detailed route in the route ECO's session stopped with a
 # segmentation fault (T10), so this runs in the first Vt-swap pass, a
-# session of its own. Trial on T16's routed database (4 threads): with the
-# wires of both nets removed, the router took 30 minutes and left 1 of the
-# 2 (net15921's, rebuilt at the same place); net14160's was gone.
+# session of its own.
 #
-# rns_reroute_violations reads the router's report of the route ECO,
-# removes the wires of every net that a violation names, routes them again
-# and returns the number of nets rerouted (0 when the report lists no
-# violation). A report that is missing, or whose violations name no net,
-# stops the stage.
-proc rns_reroute_violations {report out} {
+# Run C8 showed two more things that belong here, each with its cause:
+# 1. The router rebuilds a violation where it stood. C8's route ECO left
+#    two M2 spacings against u_slice1's west strip (route_edges.tcl) at
+#    x = 164.01 um (net13843 at y = 186.2 um, net21170 at y = 236.4 um):
+#    each net comes down the M3 track at x = 163.989 um, next to the strip,
+#    and turns onto M2 there, and the M2 end of the via stands 13 nm from
+#    the strip. With their wires removed the router put both back at the
+#    same places. Each violation between a net and an obstruction
+#    therefore first gets a guard: an obstruction on the violation's layer,
+#    50 nm deep along the obstruction's side that the violation faces and
+#    3 um either way along it, so that no shape of that layer can end in
+#    the gap.
+# 2. Pins over the slew limit that no flavour swap mends. C8's sign-off
+#    read 369.8 ps at SS on u_reply_merge/capture_data_q[1121]/SI (driven
+#    by wire13534, a BUFx16f_SL 142 um away, whose wire runs 80 um of M3
+#    up the channel at x = 163.8 um and 42 um east on M2 before it turns
+#    back west on M4; 37.7 fF) and 360.8 ps on
+#    u_reply_merge/g_column[1].u_link/_218_/B (a BUFx3 150 um south, across
+#    u_slice1). The Vt-swap passes saw both: the first driver has no
+#    faster flavour, and the second, made SLVT, stayed over. Each pin over
+#    95% of the 320 ps limit at SS on the route ECO's extracted wires
+#    now gets: a buffer of BUFx16f size in place of a smaller buffer that
+#    drives it; else a repeater of the driver's cell (BUFx16f if the driver
+#    is no buffer) halfway along one of the two L-shaped paths from the
+#    driver to the pin, at a point clear of the slices (final_path_fixes.
+#    tcl, rns_halfway), driving that pin alone. A pin that gets neither is
+#    printed and left to the sign-off.
+#
+# A detailed route in a session of its own keeps the wires of every net
+# that has them: on C8's final database, with the wires of net13843 and
+# net21170 removed, the router (two iterations) changed those two nets and
+# no other of the 36,612.
+#
+# The slews are read on the route ECO's extraction (6_final.spef) with
+# the cells' limits and no SDC, ahead of final_eco.tcl's own timing setup:
+# a pin's slew needs no clock. The new and resized cells are legalised with
+# every other cell locked; the wires of every net whose pins were added,
+# removed or moved are removed, the global route is updated incrementally,
+# and the router then routes them and the violators' nets again. The new
+# wires are extracted and written over 6_final.spef, which final_eco.tcl
+# then reads, so that the swaps of this pass and the passes after it see
+# the new nets' wires.
+
+# The 95% line that the swaps use as well (final_eco.tcl, pass 2 on)
+proc rns_slew_pins {limit} {
+  set_max_transition $limit [current_design]
+  sta::with_output_to_variable slews {
+    report_check_types -max_slew -violators
+  }
+  set pins {}
+  foreach line [split $slews "\n"] {
+    if {[regexp {^\s*(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name lim slew]} {
+      if {[lsearch -exact -index 0 $pins $name] < 0} {
+        lappend pins [list $name $slew]
+      }
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "final_route_fix.tcl: unparsed slew report line: $line"
+    }
+  }
+  return $pins
+}
+
+source $::env(RNS_FLOW)/scripts/final_path_fixes.tcl
+
+proc rns_slew_fixes {limit} {
+  set block [ord::get_db_block]
+  set moved {}
+  set touched {}
+  set index 0
+  foreach entry [rns_slew_pins $limit] {
+    lassign $entry name slew
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {[llength $pin] != 1} {
+      puts "final_route_fix: slew $slew ps at $name, a port or no single pin: left"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver [rns_net_driver $net]
+    if {$driver eq "NULL" || [llength [$net getBTerms]]} {
+      puts "final_route_fix: slew $slew ps at $name, net [$net getName] has no cell driver or a port: left"
+      continue
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^BUFx(\d+)f?_ASAP7_75t_(R|L|SL)$} $cell -> size vt] && $size < 16} {
+      if {[lsearch -exact $moved $inst] >= 0} {
+        continue
+      }
+      set strong BUFx16f_ASAP7_75t_$vt
+      replace_cell [rns_sta_object cells [$inst getName]] [lindex [get_lib_cells */$strong] 0]
+      lappend moved $inst
+      puts "final_route_fix: slew $slew ps at $name: driver [$inst getName] $cell to $strong"
+      continue
+    }
+    set place [rns_halfway [rns_centre $driver] [rns_centre $iterm]]
+    if {$place eq ""} {
+      puts "final_route_fix: slew $slew ps at $name: driver [$inst getName] ($cell), no free place halfway: left"
+      continue
+    }
+    if {![string match BUFx* $cell]} {
+      set cell BUFx16f_ASAP7_75t_SL
+    }
+    incr index
+    lappend touched [$net getName]
+    insert_buffer -load_pins $pin -buffer_cell [lindex [get_lib_cells */$cell] 0] \
+      -location [list [rns_um [lindex $place 0]] [rns_um [lindex $place 1]]] \
+      -buffer_name slew_repeater_$index -net_name slew_repeated_$index
+    # insert_buffer may add a number to the names given; the pin's new
+    # driver is the repeater
+    set repeater [rns_net_driver [$iterm getNet]]
+    if {$repeater eq "NULL" || [$repeater getInst] eq $inst} {
+      error "final_route_fix.tcl: no repeater drives $name after insert_buffer"
+    }
+    set repeater [$repeater getInst]
+    lappend moved $repeater
+    puts [format "final_route_fix: slew %s ps at %s: repeater %s (%s) at (%.2f, %.2f) um, driver %s" \
+            $slew $name [$repeater getName] $cell [rns_um [lindex $place 0]] [rns_um [lindex $place 1]] [$inst getName]]
+  }
+  return [list $moved $touched]
+}
+
+# Guard obstructions for the violations between a net and an obstruction
+proc rns_guards {markers} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set micron [$block getDbUnitsPerMicron]
+  set depth [expr {round(0.05 * $micron)}]
+  set reach [expr {round(3.0 * $micron)}]
+  set guards 0
+  foreach marker $markers {
+    lassign $marker layer_name x0 y0 x1 y1 obstructed
+    if {!$obstructed} {
+      continue
+    }
+    set layer [$tech findLayer $layer_name]
+    # The obstruction on that layer that touches the marker, and the side
+    # of it that the marker faces
+    set found 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] ne $layer} {
+        continue
+      }
+      if {$x1 < [$box xMin] || $x0 > [$box xMax] || $y1 < [$box yMin] || $y0 > [$box yMax]} {
+        continue
+      }
+      set found 1
+      if {$x1 <= [$box xMin]} {
+        set g [list [expr {[$box xMin] - $depth}] [expr {$y0 - $reach}] [$box xMin] [expr {$y1 + $reach}]]
+      } elseif {$x0 >= [$box xMax]} {
+        set g [list [$box xMax] [expr {$y0 - $reach}] [expr {[$box xMax] + $depth}] [expr {$y1 + $reach}]]
+      } elseif {$y1 <= [$box yMin]} {
+        set g [list [expr {$x0 - $reach}] [expr {[$box yMin] - $depth}] [expr {$x1 + $reach}] [$box yMin]]
+      } elseif {$y0 >= [$box yMax]} {
+        set g [list [expr {$x0 - $reach}] [$box yMax] [expr {$x1 + $reach}] [expr {[$box yMax] + $depth}]]
+      } else {
+        error "final_route_fix.tcl: violation on $layer_name at ([rns_um $x0], [rns_um $y0]) lies inside an obstruction"
+      }
+      odb::dbObstruction_create $block $layer {*}$g
+      incr guards
+      puts [format "final_route_fix: guard on %s (%.3f, %.3f) to (%.3f, %.3f) um" $layer_name \
+              [rns_um [lindex $g 0]] [rns_um [lindex $g 1]] [rns_um [lindex $g 2]] [rns_um [lindex $g 3]]]
+      break
+    }
+    if {!$found} {
+      error "final_route_fix.tcl: violation with an obstruction on $layer_name at ([rns_um $x0], [rns_um $y0]) touches none"
+    }
+  }
+  return $guards
+}
+
+# Reads the router's report of the route ECO: the nets that its
+# violations name, and the markers as {layer x0 y0 x1 y1 obstructed}
+proc rns_read_violations {report} {
   if {![file exists $report]} {
     error "final_route_fix.tcl: no router report $report"
   }
   set f [open $report]
   set text [read $f]
   close $f
-  set markers 0
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
   set names {}
+  set markers {}
+  set count 0
+  set obstructed 0
   foreach line [split $text "\n"] {
     if {[regexp {^violation type:} $line]} {
-      incr markers
-    }
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      incr count
+      set obstructed 0
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set obstructed [regexp {obstruction:} $sources]
       foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
         if {[lsearch -exact $names $name] < 0} {
           lappend names $name
         }
       }
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      lappend markers [list $layer [expr {round($x0 * $micron)}] [expr {round($y0 * $micron)}] \
+                         [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}] $obstructed]
+    } elseif {[string trim $line] ne ""} {
+      error "final_route_fix.tcl: unparsed line in $report: $line"
     }
   }
-  if {$markers == 0} {
-    puts "final_route_fix: the route ECO left no violation"
+  if {[llength $markers] != $count} {
+    error "final_route_fix.tcl: $count violations in $report, [llength $markers] with a box"
+  }
+  if {$count && ![llength $names]} {
+    error "final_route_fix.tcl: $count violations in $report name no net"
+  }
+  return [list $names $markers]
+}
+
+# The whole fix: rns_reroute_violations report out, as final_eco.tcl calls
+# it in its first pass. Returns the number of nets routed again; 0 when
+# nothing was to be done.
+proc rns_reroute_violations {report out} {
+  set block [ord::get_db_block]
+  set spef $::env(RESULTS_DIR)/6_final.spef
+  lassign [rns_read_violations $report] names markers
+  puts "final_route_fix: [llength $markers] violations after the route ECO, naming [llength $names] nets"
+  read_spef $spef
+
+  source $::env(FASTROUTE_TCL)
+  remove_fillers
+  global_route -start_incremental
+  lassign [rns_slew_fixes [expr {0.95 * 320}]] moved touched
+  set guards [rns_guards $markers]
+  if {![llength $moved] && ![llength $names]} {
+    puts "final_route_fix: no slew fix and no violation: nothing routed again"
+    global_route -end_incremental
+    filler_placement $::env(FILL_CELLS)
+    global_connect
     return 0
   }
-  if {[llength $names] == 0} {
-    error "final_route_fix.tcl: $markers violations in $report name no net"
+
+  # Only the new and resized cells move
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $moved $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
   }
-  set block [ord::get_db_block]
+  set before {}
+  foreach inst $moved {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  foreach inst $moved {
+    lassign [dict get $before [$inst getName]] x y
+    lassign [$inst getLocation] nx ny
+    puts [format "final_route_fix: %s placed at (%.2f, %.2f) um, %.2f um from its place" [$inst getName] \
+            [rns_um $nx] [rns_um $ny] [rns_um [expr {abs($nx - $x) + abs($ny - $y)}]]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched [$net getName]] < 0} {
+        lappend touched [$net getName]
+      }
+    }
+  }
   foreach name $names {
+    if {[lsearch -exact $touched $name] < 0} {
+      lappend touched $name
+    }
+  }
+  foreach name $touched {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      error "final_route_fix.tcl: the report names $name, which is no net"
+      error "final_route_fix.tcl: $name is no net"
     }
     if {[$net isSpecial]} {
       error "final_route_fix.tcl: $name is a supply net"
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "final_route_fix: $markers violations after the route ECO; wires of [llength $names] nets removed: [join $names {, }]"
+  puts "final_route_fix: [llength $moved] cells added or resized, $guards guards, wires of [llength $touched] nets removed: [join $touched {, }]"
+  global_route -end_incremental
+
   source $::env(RNS_FLOW)/scripts/detail_route_layers.tcl
   set route_args [list -output_drc $out]
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
@@ -76,5 +317,15 @@ proc rns_reroute_violations {report out} {
     close $f
   }
   puts "final_route_fix: $left violations after the new route"
-  return [llength $names]
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  set remaining [rns_slew_pins [expr {0.95 * 320}]]
+  puts "final_route_fix: [llength $remaining] pins over 95% of the slew limit on the new extraction: $remaining"
+  return [llength $touched]
 }
