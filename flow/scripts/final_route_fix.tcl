@@ -19,11 +19,23 @@
 #    each net comes down the M3 track at x = 163.989 um, next to the strip,
 #    and turns onto M2 there, and the M2 end of the via stands 13 nm from
 #    the strip. With their wires removed the router put both back at the
-#    same places. Each violation between a net and an obstruction
-#    therefore first gets a guard: an obstruction on the violation's layer,
-#    50 nm deep along the obstruction's side that the violation faces and
-#    3 um either way along it, so that no shape of that layer can end in
-#    the gap.
+#    same places. A guard then keeps the router off the trap: for each
+#    violation between a net and an obstruction, an obstruction 16 nm deep
+#    along the whole side that the violation faces, on the violation's
+#    layer and on the other of M2 and M4 (for a violation on M2 or M4;
+#    M3 and M5 likewise), so that a via on the track next to the side can
+#    no longer have its M2 or M4 end there. 16 nm lies beyond the 13 nm
+#    (M2) and 7 nm (M4) that C8's via ends left, and within the room that
+#    the ends of vias on the next track keep from the side (49 nm on M2,
+#    43 nm on M4, less the spacings of 18 and 24 nm). Two trials on C8's
+#    final database: a 50 nm guard 3 um either way of each violation let the
+#    router move each via along the same M3 track to just past the guard
+#    (the same two spacings at y = 189.5 and 239.7 um); a 50 nm guard on
+#    M2 alone along the whole side shorted two nets whose vias on the next
+#    track end 49 nm from the side, and net13843 turned on M4 instead, with
+#    the same fault there (x = 164.009 um). The rows stop 1 um short of a
+#    slice's outline (MACRO_ROWS_HALO_X), so a guard takes only routing
+#    room.
 # 2. Pins over the slew limit that no flavour swap mends. C8's sign-off
 #    read 369.8 ps at SS on u_reply_merge/capture_data_q[1121]/SI (driven
 #    by wire13534, a BUFx16f_SL 142 um away, whose wire runs 80 um of M3
@@ -142,19 +154,25 @@ proc rns_guards {markers} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set micron [$block getDbUnitsPerMicron]
-  set depth [expr {round(0.05 * $micron)}]
-  set reach [expr {round(3.0 * $micron)}]
+  set depth [expr {round(0.016 * $micron)}]
+  set partners {M2 {M2 M4} M4 {M2 M4} M3 {M3 M5} M5 {M3 M5}}
   set guards 0
+  set made {}
+  # The obstructions as they stand, guards left out
+  set obstructions [$block getObstructions]
   foreach marker $markers {
     lassign $marker layer_name x0 y0 x1 y1 obstructed
     if {!$obstructed} {
       continue
     }
+    if {![dict exists $partners $layer_name]} {
+      error "final_route_fix.tcl: violation with an obstruction on $layer_name, which has no guard rule"
+    }
     set layer [$tech findLayer $layer_name]
     # The obstruction on that layer that touches the marker, and the side
     # of it that the marker faces
-    set found 0
-    foreach obstruction [$block getObstructions] {
+    set side {}
+    foreach obstruction $obstructions {
       set box [$obstruction getBBox]
       if {[$box getTechLayer] ne $layer} {
         continue
@@ -162,26 +180,32 @@ proc rns_guards {markers} {
       if {$x1 < [$box xMin] || $x0 > [$box xMax] || $y1 < [$box yMin] || $y0 > [$box yMax]} {
         continue
       }
-      set found 1
       if {$x1 <= [$box xMin]} {
-        set g [list [expr {[$box xMin] - $depth}] [expr {$y0 - $reach}] [$box xMin] [expr {$y1 + $reach}]]
+        set side [list [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax]]
       } elseif {$x0 >= [$box xMax]} {
-        set g [list [$box xMax] [expr {$y0 - $reach}] [expr {[$box xMax] + $depth}] [expr {$y1 + $reach}]]
+        set side [list [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax]]
       } elseif {$y1 <= [$box yMin]} {
-        set g [list [expr {$x0 - $reach}] [expr {[$box yMin] - $depth}] [expr {$x1 + $reach}] [$box yMin]]
+        set side [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
       } elseif {$y0 >= [$box yMax]} {
-        set g [list [expr {$x0 - $reach}] [$box yMax] [expr {$x1 + $reach}] [expr {[$box yMax] + $depth}]]
+        set side [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
       } else {
         error "final_route_fix.tcl: violation on $layer_name at ([rns_um $x0], [rns_um $y0]) lies inside an obstruction"
       }
-      odb::dbObstruction_create $block $layer {*}$g
-      incr guards
-      puts [format "final_route_fix: guard on %s (%.3f, %.3f) to (%.3f, %.3f) um" $layer_name \
-              [rns_um [lindex $g 0]] [rns_um [lindex $g 1]] [rns_um [lindex $g 2]] [rns_um [lindex $g 3]]]
       break
     }
-    if {!$found} {
+    if {![llength $side]} {
       error "final_route_fix.tcl: violation with an obstruction on $layer_name at ([rns_um $x0], [rns_um $y0]) touches none"
+    }
+    foreach name [dict get $partners $layer_name] {
+      set key [concat $name $side]
+      if {[lsearch -exact $made $key] >= 0} {
+        continue
+      }
+      lappend made $key
+      odb::dbObstruction_create $block [$tech findLayer $name] {*}$side
+      incr guards
+      puts [format "final_route_fix: guard on %s (%.3f, %.3f) to (%.3f, %.3f) um" $name \
+              [rns_um [lindex $side 0]] [rns_um [lindex $side 1]] [rns_um [lindex $side 2]] [rns_um [lindex $side 3]]]
     }
   }
   return $guards
