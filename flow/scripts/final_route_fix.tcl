@@ -35,7 +35,12 @@
 #    track end 49 nm from the side, and net13843 turned on M4 instead, with
 #    the same fault there (x = 164.009 um). The rows stop 1 um short of a
 #    slice's outline (MACRO_ROWS_HALO_X), so a guard takes only routing
-#    room.
+#    room. The guard alone was not enough either: in run C9's first pass
+#    the router built each via on the same track again, now shorted to the
+#    guard as well. Each net's M3 guide is a single column of global-
+#    routing cells, 0.57 um wide, from x = 163.59 um to the strip, and the
+#    router kept to the track next to the strip within it. The violators'
+#    guides are therefore widened by one cell on every side as well.
 # 2. Pins over the slew limit that no flavour swap mends. C8's sign-off
 #    read 369.8 ps at SS on u_reply_merge/capture_data_q[1121]/SI (driven
 #    by wire13534, a BUFx16f_SL 142 um away, whose wire runs 80 um of M3
@@ -189,9 +194,17 @@ proc rns_guards {markers} {
       } elseif {$y0 >= [$box yMax]} {
         set side [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
       } else {
-        error "final_route_fix.tcl: violation on $layer_name at ([rns_um $x0], [rns_um $y0]) lies inside an obstruction"
+        # A short inside an obstruction faces no side; the widened guides
+        # below serve it
+        set side inside
+        continue
       }
       break
+    }
+    if {$side eq "inside"} {
+      puts [format "final_route_fix: violation on %s at (%.3f, %.3f) um lies inside an obstruction: no guard" \
+              $layer_name [rns_um $x0] [rns_um $y0]]
+      continue
     }
     if {![llength $side]} {
       error "final_route_fix.tcl: violation with an obstruction on $layer_name at ([rns_um $x0], [rns_um $y0]) touches none"
@@ -209,6 +222,42 @@ proc rns_guards {markers} {
     }
   }
   return $guards
+}
+
+# The guides of each violator's net, widened by one global-routing cell on
+# every side, so that the router can leave the track on which it built the
+# violation. Added after the incremental global route, which rewrites the
+# guides of the nets that it routes (the violators' nets keep their pins, so
+# it does not route them).
+proc rns_widen_guides {names} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "final_route_fix.tcl: no global-routing grid"
+  }
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set die [$block getDieArea]
+  set added 0
+  foreach name $names {
+    set net [$block findNet $name]
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+      error "final_route_fix.tcl: $name has no guides to widen"
+    }
+    foreach guide $guides {
+      set box [$guide getBox]
+      set rect [odb::Rect]
+      $rect init [expr {max([$die xMin], [$box xMin] - $step_x)}] [expr {max([$die yMin], [$box yMin] - $step_y)}] \
+                 [expr {min([$die xMax], [$box xMax] + $step_x)}] [expr {min([$die yMax], [$box yMax] + $step_y)}]
+      odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $rect 0
+      incr added
+    }
+  }
+  puts "final_route_fix: $added guides widened by one cell ([rns_um $step_x] x [rns_um $step_y] um) on [llength $names] nets"
+  return $added
 }
 
 # Reads the router's report of the route ECO: the nets that its
@@ -326,6 +375,7 @@ proc rns_reroute_violations {report out} {
   }
   puts "final_route_fix: [llength $moved] cells added or resized, $guards guards, wires of [llength $touched] nets removed: [join $touched {, }]"
   global_route -end_incremental
+  rns_widen_guides $names
 
   source $::env(RNS_FLOW)/scripts/detail_route_layers.tcl
   set route_args [list -output_drc $out]
