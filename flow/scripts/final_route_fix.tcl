@@ -39,8 +39,13 @@
 #    the router built each via on the same track again, now shorted to the
 #    guard as well. Each net's M3 guide is a single column of global-
 #    routing cells, 0.57 um wide, from x = 163.59 um to the strip, and the
-#    router kept to the track next to the strip within it. The violators'
-#    guides are therefore widened by one cell on every side as well.
+#    router kept to the track next to the strip within it. In C8's route
+#    only the two violators run on that M3 track (x = 163.989 um) along the
+#    strip. Each such face therefore also gets a guard 8 nm wide on the
+#    centre line of the next track of the layer that the violation's vias
+#    reach (M3 for M2 and M4), so that a wire on it shorts, and the
+#    violators' guides are widened by one cell on every side, so that the
+#    router has the column's other tracks and the next column's.
 # 2. Pins over the slew limit that no flavour swap mends. C8's sign-off
 #    read 369.8 ps at SS on u_reply_merge/capture_data_q[1121]/SI (driven
 #    by wire13534, a BUFx16f_SL 142 um away, whose wire runs 80 um of M3
@@ -161,6 +166,9 @@ proc rns_guards {markers} {
   set micron [$block getDbUnitsPerMicron]
   set depth [expr {round(0.016 * $micron)}]
   set partners {M2 {M2 M4} M4 {M2 M4} M3 {M3 M5} M5 {M3 M5}}
+  # The routed layers that cross a violation's layer by vias and run along
+  # the face
+  set crossing {M2 {M3} M4 {M3} M3 {M2 M4} M5 {M4}}
   set guards 0
   set made {}
   # The obstructions as they stand, guards left out
@@ -187,12 +195,16 @@ proc rns_guards {markers} {
       }
       if {$x1 <= [$box xMin]} {
         set side [list [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax]]
+        set face [list W [$box xMin] [$box yMin] [$box yMax]]
       } elseif {$x0 >= [$box xMax]} {
         set side [list [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax]]
+        set face [list E [$box xMax] [$box yMin] [$box yMax]]
       } elseif {$y1 <= [$box yMin]} {
         set side [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
+        set face [list S [$box yMin] [$box xMin] [$box xMax]]
       } elseif {$y0 >= [$box yMax]} {
         set side [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
+        set face [list N [$box yMax] [$box xMin] [$box xMax]]
       } else {
         # A short inside an obstruction faces no side; the widened guides
         # below serve it
@@ -220,8 +232,58 @@ proc rns_guards {markers} {
       puts [format "final_route_fix: guard on %s (%.3f, %.3f) to (%.3f, %.3f) um" $name \
               [rns_um [lindex $side 0]] [rns_um [lindex $side 1]] [rns_um [lindex $side 2]] [rns_um [lindex $side 3]]]
     }
+    foreach name [dict get $crossing $layer_name] {
+      set key [concat track $name $face]
+      if {[lsearch -exact $made $key] >= 0} {
+        continue
+      }
+      lappend made $key
+      incr guards [rns_track_guard $name $face]
+    }
   }
   return $guards
+}
+
+# A guard 8 nm wide on the centre line of the track of the named layer that
+# lies next to the face {W|E|S|N coordinate low high}: the nearest track
+# whose wire keeps the layer's spacing from the face, along the face's
+# whole length. A wire on that track then shorts to it.
+proc rns_track_guard {layer_name face} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    error "final_route_fix.tcl: no tracks on $layer_name"
+  }
+  lassign $face dir at low high
+  set reach [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+  set half [expr {round(0.004 * [$block getDbUnitsPerMicron])}]
+  set track ""
+  if {$dir in {W E}} {
+    set tracks [$grid getGridX]
+  } else {
+    set tracks [$grid getGridY]
+  }
+  foreach t $tracks {
+    if {$dir in {W S} && $t + $reach <= $at && ($track eq "" || $t > $track)} {
+      set track $t
+    }
+    if {$dir in {E N} && $t - $reach >= $at && ($track eq "" || $t < $track)} {
+      set track $t
+    }
+  }
+  if {$track eq ""} {
+    error "final_route_fix.tcl: no $layer_name track beside the face $face"
+  }
+  if {$dir in {W E}} {
+    set box [list [expr {$track - $half}] $low [expr {$track + $half}] $high]
+  } else {
+    set box [list $low [expr {$track - $half}] $high [expr {$track + $half}]]
+  }
+  odb::dbObstruction_create $block $layer {*}$box
+  puts [format "final_route_fix: guard on the %s track at %.3f um beside the %s face at %.3f um, from %.3f to %.3f um" \
+          $layer_name [rns_um $track] $dir [rns_um $at] [rns_um $low] [rns_um $high]]
+  return 1
 }
 
 # The guides of each violator's net, widened by one global-routing cell on
