@@ -73,7 +73,8 @@
 # every other cell locked; the wires of every net whose pins were added,
 # removed or moved are removed, the global route is updated incrementally,
 # and the router then routes them and the violators' nets again. The new
-# wires are extracted and written over 6_final.spef, which final_eco.tcl
+# wires are extracted, in a session of its own on a copy of the database,
+# and written over 6_final.spef, which final_eco.tcl
 # then reads, so that the swaps of this pass and the passes after it see
 # the new nets' wires.
 
@@ -457,9 +458,28 @@ proc rns_reroute_violations {report out} {
   global_connect
   check_placement
 
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  # extract_parasitics drops the router's patches from the database's
+  # wires, and this session writes the database after it: in run C9's first
+  # full run (B) sign-off's LVS found 6 wires, vias or pins of the database
+  # missing from the GDS (e.g. a 3 nm M2 piece of net12052 at (314.07,
+  # 155.75) um). The extraction therefore runs in a session of its own on a
+  # copy of the routed database.
+  set copy $::env(RESULTS_DIR)/6_0_route_fix_extract.odb
+  set script $::env(OBJECTS_DIR)/6_0_route_fix_extract.tcl
+  set log $::env(LOG_DIR)/6_0_route_fix_extract.log
+  write_db $copy
+  set f [open $script w]
+  puts $f "read_db [list $copy]"
+  puts $f "define_process_corner -ext_model_index 0 X"
+  puts $f "extract_parasitics -ext_model_file [list $::env(RCX_RULES)]"
+  puts $f "write_spef [list $spef]"
+  close $f
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 1}]
+  if {[catch {exec $openroad -no_init -threads $threads -exit $script > $log 2>@1} message]} {
+    error "final_route_fix.tcl: the extraction session failed ($message); see $log"
+  }
+  file delete $copy
   read_spef $spef
   set remaining [rns_slew_pins [expr {0.95 * 320}]]
   puts "final_route_fix: [llength $remaining] pins over 95% of the slew limit on the new extraction: $remaining"
