@@ -506,3 +506,36 @@ banks.
      - clean (422 windows); 2 M2 spacing violations (``routing``); 2 pins over the slew limit; SIGNOFF FAIL (``electrical``, ``routing``, ``crossings``); flat timing 18 of 18 items met
      - 5,161
      - ``c7_c8_closure.rst``
+   * - C9 slice
+     - rns_slice
+     - clone of C7 and C8 at 1c5e650: every slice stage kept, views equal C6's
+     - full sign-off, the locked limits compared
+     - +3.7 (sign-off)
+     - 0 (sign-off)
+     - +3.9 (sign-off)
+     - 0
+     - SIGNOFF PASS, 29 checks, every figure as C6
+     - 5,095
+     - ``c9_closure.rst``
+   * - C9 top, runs A and B
+     - rns_top
+     - same clone at 1c5e650 (A, stopped after its first pass) and 90806f5 (B): the last stage again on C7's route with the extended route fix
+     - A: first Vt-swap pass, 4 violations left; B: GDS, sign-off stopped after 1,111 s
+     - +13.1 (final report, B)
+     - 0
+     - not judged
+     - 0
+     - B: router 0 violations, slews fixed; sign-off FAIL in ``routing`` (35,606 markers, no router patch), ``lvs`` (6 shapes missing from the GDS) and ``electrical`` (stale pending row)
+     - not recorded
+     - ``c9_closure.rst``
+   * - C9 top, run C
+     - rns_top
+     - fresh clone at 10b03c9 with the C7/C8 clone's build copied in: the last stage again on C7's route (route fix with guards, widened guides and a child extraction)
+     - GDS; full sign-off (``--record``)
+     - +13.1 (sign-off)
+     - 0 (sign-off)
+     - +5.0 (sign-off)
+     - 0
+     - clean (422 windows); router 0 violations; LVS pass; no pin over the slew limit; SIGNOFF PASS, 29 checks (``record`` renewed, not judged); flat timing 18 of 18 items met
+     - 5,162
+     - ``c9_closure.rst``

@@ -16,69 +16,65 @@ The design is built in ASAP7 with OpenROAD-flow-scripts as eight hardened
 0.63 V, 100 C. The specification is [doc/specification.rst](doc/specification.rst),
 the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-<img src="runs/rns_top_c8_route.png" width="480" alt="routed top">
+<img src="runs/rns_top_c9_route.png" width="480" alt="routed top">
 
-*The routed top of run C8 with the eight slices merged, metal layers only
+*The routed top of run C9 with the eight slices merged, metal layers only
 (`flow/scripts/gds_image.py`): two rows of four slices, the 12 um channels
 between them and the north band with the reply merge, the ring and the
 sequencer.*
 
 ## Status
 
-The RTL changed at 562bf84 (the load window, below), so the top was built
-again: run C7 from synthesis, in a clone at 4d39f75 that kept every slice
-stage of C6, and C8, the top's last stage again on C7's route with the
-route ECO mended (0c3dcc3, bd768a0). C8 is the newest layout, and the top
-is not signed off on it. Its sign-off failed on three checks: `electrical`
-(2 pins over the 320 ps slew limit), `routing` (2 M2 spacing violations
-against `u_slice1`'s obstruction) and `crossings`, whose configuration
-named the load window's ready register by its RTL name. With the name
-mended (79dfb9d) the crossings check alone passes on C8; the other two
-misses stand in `signoff/pending` with their figures. Setup and hold, IR
-drop, DRC, LVS, equivalence and every other check pass on C8. The slice is
-unchanged and passes. C6 is the last layout on which both levels passed
-sign-off, on the RTL before 562bf84. Record:
-[runs/c7_c8_closure.rst](runs/c7_c8_closure.rst), with C6 in
-[runs/c6_closure.rst](runs/c6_closure.rst).
+Both levels are signed off on the mended load window (562bf84). The slice
+is unchanged and passes (**SIGNOFF PASS**, 29 checks); the top, run C9,
+passes (**SIGNOFF PASS**, 29 checks, none pending; the project's own `view_timing` item
+stays open, below). C9 is the top's last stage again on C7's route
+(clone at 10b03c9): C8, the layout before it, met timing but failed sign-off
+on two pins over the 320 ps slew limit and two M2 spacing violations at
+`u_slice1`'s west routing strip, all left after the route ECO's new detailed
+route. The route fix of the first Vt-swap pass (`flow/scripts/final_route_fix.tcl`)
+now resizes or repeats the driver of each pin over 95% of the limit, guards
+the strip side that a violation faces (M2 and M4 16 nm deep, and the M3
+track next to it), widens the violators' guides by one cell and routes the
+changed nets again; its extraction runs in a session of its own, since
+`extract_parasitics` drops the router's patches from the database (run B of
+C9 failed LVS and routing on that). Record:
+[runs/c9_closure.rst](runs/c9_closure.rst), with C7 and C8 in
+[runs/c7_c8_closure.rst](runs/c7_c8_closure.rst).
 
 The cause of C7's work was placement: global placement left the register
 of slice 3's returned load credit 365 um from the gates that it feeds, and
 `load_valid` into `u_slice3` missed setup by 191.1 ps on the routed wires.
-The route ECO now moves such a register beside its loads
+The route ECO moves such a register beside its loads
 (`flow/scripts/final_path_fixes.tcl`, fix 4), which took that path from
--191.1 ps to within the margin. C7's own last stage then read -100.1 ps
-at a repeater that the route ECO had pushed far off its path, and 572 ps
-of slew at the moved registers' scan enables; both are mended in C8.
-C8's misses are on nets of the route ECO's new detailed route.
+-191.1 ps to within the margin.
 
-- Slice `rns_slice`: **SIGNOFF PASS**, 28 checks, none pending, with the
-  bench of 4d39f75 (its layout and every figure as in C6, C3, C2 and S12;
-  1,212 s), and the release run (`--release`) passed on C3. Setup +3.7 ps
-  at SS, hold +3.9 ps at FF, IR `VDD` 0.26% and `VSS` 0.45%, DRC, LVS and
-  routing clean, die area 19,600 um2 (goal met). Excerpts:
-  [runs/rns_slice_signoff_c7.txt](runs/rns_slice_signoff_c7.txt),
+- Slice `rns_slice`: **SIGNOFF PASS**, 29 checks, none pending, the locked
+  limits compared (1,299 s, at 1c5e650, the slice's inputs unchanged
+  since); its layout and every figure as in C6, C3, C2 and S12; the release
+  run (`--release`) passed on C3. Setup +3.7 ps at SS, hold +3.9 ps at FF,
+  IR `VDD` 0.26% and `VSS` 0.45%, DRC, LVS and routing clean, die area
+  19,600 um2 (goal met). Excerpts:
+  [runs/rns_slice_signoff_c9.txt](runs/rns_slice_signoff_c9.txt),
   [runs/rns_slice_release_c3.txt](runs/rns_slice_release_c3.txt).
-- Top `rns_top` on C8: **SIGNOFF FAIL** (2,867 s), 25 of 28 checks
-  pass. `electrical`: 2 pins over the 320 ps slew limit
-  (`u_reply_merge/capture_data_q[1121]/SI` 369.8 ps and
-  `u_reply_merge/g_column[1].u_link/_218_/B` 360.8 ps at SS); `routing`: 2
-  M2 spacing violations at x = 164.01 um against `u_slice1`'s
-  obstruction; `crossings`: the configuration's register name (passes
-  alone after 79dfb9d). Setup +16.8 ps at SS, +194.6 at TT and +274.5 at FF (`func` and
-  `func_off`), `shift` +711.6 ps; hold +16.2 ps at SS, +9.8 at TT, +5.0 at
-  FF; IR `VDD` 1.59%, `VDDS` 1.35%, `VSS` 1.18%; LVS clean, DRC clean on
-  the tool's 422 windows; port skew up to 35.0 ps; power 154.6 mW. Excerpt:
-  [runs/rns_top_signoff_c8.txt](runs/rns_top_signoff_c8.txt). C6, on the
-  RTL before 562bf84: **SIGNOFF PASS**, 28 checks
-  ([runs/rns_top_signoff_c6.txt](runs/rns_top_signoff_c6.txt)).
-- The own scripts on C8: flat timing of both levels meets all 18 items
-  (setup +18.2 ps at SS, hold +3.9 ps at FF); scan shift of the nine top
-  chains 9 of 9 (63,890 flops); clamps 2,288 of 2,288; the targets, the
-  cell counts and the UPF names pass; the four-state power cycle passes; the IR split at 1.25 times the
-  workload meets every rail (`VDD` 1.989%, `VDDS` 1.922%, `VSS` 2.001%)
-  and both shares. The slice
-  timing views against flat timing: 23 of 240 rows optimistic by more than
-  5 ps (worst +11.1 ps, hold out of `u_slice0` at FF), against 13 on C6.
+- Top `rns_top` on C9: **SIGNOFF PASS** (1,879 s, `-j 10 --record`), 29
+  checks, the locked limits compared. Setup +13.1 ps at SS, +194.6
+  at TT and +274.5 at FF (`func` and `func_off`), `shift` +711.6 ps; hold
+  +16.1 ps at SS, +9.8 at TT, +5.0 at FF; slew and
+  capacitance within limits; IR `VDD` 1.59%, `VDDS` 1.35%, `VSS` 1.18%;
+  LVS and routing clean, DRC clean on the tool's 422 windows; port skew up
+  to 35.0 ps; power 154.6 mW. Excerpt:
+  [runs/rns_top_signoff_c9.txt](runs/rns_top_signoff_c9.txt). C8:
+  **SIGNOFF FAIL**, 25 of 28
+  ([runs/rns_top_signoff_c8.txt](runs/rns_top_signoff_c8.txt)).
+- The own scripts on C9: flat timing of both levels meets all 18 items
+  (setup +13.1 ps at SS, hold +3.9 ps at FF, 1,047 s); clamps 2,288 of
+  2,288, the UPF names and the cell counts pass, and the planted clamp and
+  UPF faults fail. The
+  others (scan shift of the nine top chains, four-state, targets, IR split,
+  view timing) last ran on C8, whose top netlist differs from C9's by the
+  route fix's three cells and the swaps: they passed there, view-timing
+  excepted (23 of 240 rows).
 
 The RTL is frozen at commit f6fed17 and has changed four times since: at
 8d3b7bc (reply merge by column, for finding L1), at c5ece0e (the
@@ -115,8 +111,8 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 |---|---|---|---|
 | Reply throughput, hot-node workload | at least 0.98 beat/cycle | 1.00 | sign-off bench |
 | Uncontended latency, request to first beat | at most 12 cycles | 11 | sign-off bench |
-| Coverage, lines and branches over the bench runs | at least 90% each | pass, no exclusion: top 98.63% and 97.39%, slice 98.50% and 96.67% | sign-off, C8 (top) and C7 (slice) |
-| Mutants, both levels | the specification's counts | pass: top 28 of 30 (control 19 of 20), slice 29 of 30 (control 18 of 20) | sign-off, C8 (top) and C7 (slice) |
+| Coverage, lines and branches over the bench runs | at least 90% each | pass, no exclusion: top 98.63% and 97.39%, slice 98.50% and 96.67% | sign-off, C9 (top) and C9 (slice) |
+| Mutants, both levels | the specification's counts | pass: top 28 of 30 (control 19 of 20), slice 29 of 30 (control 18 of 20) | sign-off, C9 (top) and C9 (slice) |
 | Slice setup, SS, 5% OCV, 30 ps, both modes | WNS 0 | +3.7 ps (func), +2.6 ns (shift) | sign-off, S11 and S12 |
 | Slice hold, every corner | 0 | +3.9 ps (FF) | sign-off, S11 and S12 |
 | Slice port-register skew | within 62.5 ps of the mean | met | sign-off, S11 |
@@ -131,24 +127,24 @@ its lines are in [runs/rns_slice_signoff_s11.txt](runs/rns_slice_signoff_s11.txt
 | Slice clock latency at SS | | 361 to 456 ps, mean 404 ps | `make targets-report`, S11 |
 | Top global route | no overflow | 0 in 8 minutes (T14: 0 in 9) | T15 |
 | Top hold after the tree | 0 | +5.0 ps with 1,082 buffers on 392 endpoints (flow, placement parasitics; T14 651 on 869) | T15 |
-| Top setup, hold at sign-off | 0 | C8 met: setup +16.8 ps at SS, +194.6 at TT, +274.5 at FF (`func` and `func_off`), `shift` +711.6 ps; hold +16.2 ps at SS, +9.8 at TT, +5.0 at FF; TNS 0. C7's route missed -191.1 ps at `u_slice3/load_valid` before the route ECO; C6, on the RTL before 562bf84, met (+17.0 ps, hold +7.5 ps at FF) | sign-off, C8 |
-| Top slew, capacitance at sign-off | Liberty and SDC limits | C8 **missed**: 2 pins over the 320 ps slew limit (`u_reply_merge/capture_data_q[1121]/SI` 369.8 ps, `u_reply_merge/g_column[1].u_link/_218_/B` 360.8 ps at SS), pending; capacitance met. C6 met in every mode and corner | sign-off, C8 |
-| Top IR drop at sign-off, own share | 1.8% per rail | `VDD` 1.59% (11.1 mV at `wire14344`, west margin), `VDDS` 1.35%, `VSS` 1.18%, with the specification's bump plan; C6 1.57, 1.35 and 1.18%; C1 `VDD` 1.83% before the west margin's straps ([runs/rns_top_c6_ir_vdd.png](runs/rns_top_c6_ir_vdd.png), [runs/rns_top_c1_ir_vdd.png](runs/rns_top_c1_ir_vdd.png)) | sign-off, C8 |
-| Top LVS, routing | clean | LVS pass; routing **missed**: 2 M2 spacing violations at x = 164.01 um against `u_slice1`'s obstruction (`net13843`, `net21170`), pending. C6 clean | sign-off, C8 |
-| Top DRC | clean | clean on 422 of 2,108 windows (the tool's sample) | sign-off, C8 |
-| Top power at the workload | | 154.6 mW (C6: 154.4) | sign-off, C8 |
+| Top setup, hold at sign-off | 0 | C9 met: setup +13.1 ps at SS, +194.6 at TT, +274.5 at FF (`func` and `func_off`), `shift` +711.6 ps; hold +16.1 ps at SS, +9.8 at TT, +5.0 at FF; TNS 0. C8 met (+16.8 ps, hold +5.0 ps at FF); C7's route missed -191.1 ps at `u_slice3/load_valid` before the route ECO | sign-off, C9 |
+| Top slew, capacitance at sign-off | Liberty and SDC limits | C9 met in every mode and corner. C8 missed on 2 pins (`u_reply_merge/capture_data_q[1121]/SI` 369.8 ps, `u_reply_merge/g_column[1].u_link/_218_/B` 360.8 ps at SS), mended by the route fix (a halfway repeater and a BUFx16f driver) | sign-off, C9 |
+| Top IR drop at sign-off, own share | 1.8% per rail | `VDD` 1.59%, `VDDS` 1.35%, `VSS` 1.18%, with the specification's bump plan; C8 1.59, 1.35 and 1.18%; C1 `VDD` 1.83% before the west margin's straps ([runs/rns_top_c6_ir_vdd.png](runs/rns_top_c6_ir_vdd.png), [runs/rns_top_c1_ir_vdd.png](runs/rns_top_c1_ir_vdd.png)) | sign-off, C9 |
+| Top LVS, routing | clean | clean. C8: 2 M2 spacing violations at x = 164.01 um against `u_slice1`'s west strip (`net13843`, `net21170`), mended by the route fix's guards; C9's run B: 35,606 minimum-area and corner-spacing markers and 6 database shapes missing from the GDS, from writing the database after `extract_parasitics` | sign-off, C9 |
+| Top DRC | clean | clean on 422 of 2,108 windows (the tool's sample) | sign-off, C9 |
+| Top power at the workload | | 154.6 mW (C8: 154.6) | sign-off, C9 |
 | Top SLVT share | at most 25% | 13.77% of cells, 12.43% of area | `make targets-report`, C8 |
-| Top clock balanced to slice latency (R7) | within 62 ps of the mean | port skew up to 35.0 ps (C6: 23.7 ps at SS, 15.1 at TT, 23.9 at FF) | sign-off, C8 |
+| Top clock balanced to slice latency (R7) | within 62 ps of the mean | port skew up to 35.0 ps (C8: 35.0 ps) | sign-off, C9 |
 | Scan shift, slice | every chain | 8 of 8 chains, 7,422 flops | `make checks`, S11 |
 | Scan shift, nine top chains | every chain | 9 of 9, 63,890 flops, 8,302 cycles on the final netlists (1,778 s); the planted `iso_n`-only clamp fails (1,802 s) | `make check-scan-top`, C8 |
-| Slice outputs clamped | every one | 2,288 of 2,288 on the final netlists; the bypassed clamp fails (2,287 of 2,288) | `make check-clamps`, C8 |
+| Slice outputs clamped | every one | 2,288 of 2,288 on the final netlists; the bypassed clamp fails (2,287 of 2,288) | `make check-clamps`, C9 |
 | Four-state, slice reset | control outputs known | pass on the routed slice | `make checks`, S11 |
 | Four-state, top power cycle | top outputs known, served after | pass on the final netlists of both levels (7 reply beats correct); the open clamp fails | `make check-four-state`, C8 |
-| Flat timing across both levels | met | 18 of 18 items met between registers and macros: setup +18.2 ps (slow), hold +3.9 ps (fast); port paths printed apart, not judged. C3 violated 3 items, C4 2; the cut-period fault fails | `make flat-timing`, C8 |
+| Flat timing across both levels | met | 18 of 18 items met between registers and macros: setup +13.1 ps (slow), hold +3.9 ps (fast); port paths printed apart, not judged. C8 +18.2 and +3.9 ps; C3 violated 3 items, C4 2; the cut-period fault fails (C8) | `make flat-timing`, C9 |
 | Slice views against flat timing | views within 5 ps of flat timing, or pessimistic | 23 of 240 rows optimistic by more than 5 ps, worst +11.1 ps (hold out of `u_slice0` at FF); C6 13 rows (worst +18.3 ps), C3 14, C2 19. The planted fault fails; open after three attempts (`view_timing`) | `make view-timing`, C8 (views of V1) |
-| Die area | 19,600 um2 slice, 210,800 um2 top | 19,600 and 210,800 um2; both goals pass | sign-off, C7 (slice) and C8 |
-| Cells by kind | 24,000 a slice and 16,000 in the top planned | slice 25,114 synthesized, 32,299 routed (6,006 hold buffers, 1,782 repair, 1,168 clock tree); top 21,256 and 34,072 (5,166 hold, 7,974 repair, 2,288 clamps, 617 clock tree, 252 delay chains, 27 other: the route ECO's 9 port and 18 path repeaters); 292,464 in all | `make cell-kinds`, C8 |
-| UPF names | every name in the final netlist, isolation instances equal to the clamps | pass, 2,288 isolation instances against 2,288 clamps; the misspelt clamp fails | `make check-upf`, C8 |
+| Die area | 19,600 um2 slice, 210,800 um2 top | 19,600 and 210,800 um2; both goals pass | sign-off, C9 |
+| Cells by kind | 24,000 a slice and 16,000 in the top planned | slice 25,114 synthesized, 32,299 routed (6,006 hold buffers, 1,782 repair, 1,168 clock tree); top 21,256 and 34,074 (5,166 hold, 7,974 repair, 2,288 clamps, 617 clock tree, 252 delay chains, 29 other: the route ECO's 9 port and 18 path repeaters and the route fix's 2 slew repeaters); 292,466 in all | `make cell-kinds`, C9 |
+| UPF names | every name in the final netlist, isolation instances equal to the clamps | pass, 2,288 isolation instances against 2,288 clamps; the misspelt clamp fails | `make check-upf`, C9 |
 | IR drop split by level | 3% per rail at 1.25 times the workload; slice 0.75%, top 2.25% | `VDD` 1.989% (top cells), `VDDS` 1.922% (slice 0.301%, top pins 1.621%), `VSS` 2.001% (slice 0.568%, top pins 1.433%, top cells 1.373%): every rail and both shares met, with the whole bench run's activity on both final netlists | `make ir-split`, C8 |
 
 ## Closed and open
@@ -157,7 +153,8 @@ Closed: specification, interface and design review (findings R1 to R8, C1
 to C5 and L1 fixed), Murphi models, the RTL of both levels and its freeze,
 the self-checking testbench with coverage above 90%, constraints by mode,
 the slice flow to GDS with its tree balance and ECO stages and its sign-off
-(C7; C3 also with `--release`), the top's scan stitching, grid by domain,
+(C9; C3 also with `--release`), the top's sign-off on the mended load
+window (C9), the top's scan stitching, grid by domain,
 clock tree balance and routing, the IR split at the workload run's
 activity, the hand-off set (`make handoff`, on C6), the UPF name check, the
 cell counts by kind, and the project's own checks, each with its failing
@@ -168,20 +165,17 @@ the bench.
 
 Open, with the runs that show them:
 
-- The top on the mended load window (C8) is not signed off: 2 pins over
-  the slew limit and 2 M2 spacing violations, both on nets of the route
-  ECO's new detailed route (`signoff/pending`), and the crossings check,
-  whose configuration is mended (79dfb9d) and passes alone on C8. A full
-  sign-off of a layout with all three passing has not run.
 - The slice views against flat timing (`view_timing` in `signoff/pending`):
   23 of 240 rows optimistic by more than 5 ps on C8 (13 on C6, 14 on C3,
-  19 on C2) after three attempts (runs V1 to V3). The design is not signed
-  off on this item, and `make signoff` fails on it.
+  19 on C2) after three attempts (runs V1 to V3); not run on C9. The design
+  is not signed off on this item, and `make signoff` fails on it.
 - Release 1.0 has not been made (see Release).
 - No single `make signoff` has yet run from an empty `build/` to its
-  summary without a stop: C7 kept C6's slice stages, and C8's top sign-off
-  and own scripts ran by hand beside the slice's sign-off of 4d39f75.
-- `make handoff` has not run on C8's databases (its last run is on C6's).
+  summary without a stop: C9 kept C7's top stages 1 to 5 and C6's slice
+  stages, and its sign-offs and own scripts ran by hand (runs/c9_closure.rst).
+  Of the own scripts only flat timing and the light checks ran on C9; scan
+  shift, four-state, targets, the IR split and view timing last ran on C8.
+- `make handoff` has not run on C9's databases (its last run is on C6's).
 
 ## Cell budget
 
@@ -249,9 +243,16 @@ floorplan's long nets, and no saving was measured for them.
   therefore sets the global range again first (T15's ECO had moved 8 nets
   that cross the north row off M7; T16 onwards).
 - The route fix in the first Vt-swap pass routes again only the nets that
-  a violation names, but the router reworks their neighbourhood over all
-  its iterations (14 minutes in T18). In a trial on T16's layout it
-  rebuilt one of two violations at the same place.
+  a violation names and those that its slew fixes change; a detailed route
+  in a session of its own keeps every other net's wires (trial on C8's
+  final database: 2 of 36,612 nets changed). Its guards come from one case,
+  C8's two M2 spacings at `u_slice1`'s west strip: a violation on another
+  layer or side gets the same rule untried, a guarded M3 track shorts any
+  other net's wire on it (none in C9), and the guards stay in the database
+  as routing obstructions. Its slews are read without the SDC, so a pin
+  that no mode times is mended too. Without the M3 track guard and the
+  widened guides the router rebuilt the violations on the same track
+  (C9 run A and two trials).
 - The slice views hold one delay per output arc for setup and hold, and a
   lumped 29.6 fF load on the clock pin; 19 of 240 compared rows stay
   optimistic by more than 5 ps on C2 (runs V1 to V3). The top's ECO stages keep
@@ -323,8 +324,14 @@ floorplan's long nets, and no saving was measured for them.
   inside a slice gets no repeater (C8: two).
 - The route ECO's new detailed route routes every net again, and C8's
   final report read -54.6 ps where the route ECO had estimated +27.6 ps;
-  the Vt-swap passes closed it (33, 11, 1 and 0 swaps). Its two slew
-  misses and two spacing violations are on nets that it routed.
+  the Vt-swap passes closed it (C9: 30, 9 and 0 swaps). It leaves a few
+  pins near the slew limit and a few violations, which the route fix then
+  mends (C9: 3 pins, 2 spacings).
+- `extract_parasitics` drops the router's patches from the database that
+  it reads. A session that writes the database after it loses them: C9's
+  run B then failed sign-off's routing (35,606 minimum-area and corner
+  markers) and LVS (6 shapes missing from the GDS). The route fix extracts
+  in a child session; no other stage writes after extracting.
 - The bench's twelve runs are the most that sign-off's design check allows,
   so `+test` takes several names joined by commas, and `reply_chip`,
   `serve_refusal` and `reset_entry` run after `ring` and `resets` in the same
@@ -391,9 +398,7 @@ script passes, and `build/signoff_run/summary.txt` holds the verdicts and
 each step's wall time. It runs outside CI and takes several hours.
 `TOP_RECORD=1 make signoff` runs the top's sign-off with `--record`, after
 a change that moves the top's main figures; `runs/signoff.csv` is then
-committed (C6, after the RTL change and the route ECO). C8's sign-off
-also ran with `--record`, but its figures are not committed, since C8 is
-not signed off: `runs/signoff.csv` holds C6's.
+committed (C9, the top's first sign-off on the mended load window).
 `make handoff` then collects the hand-off set into `build/handoff/` with its
 manifest (Remote Node Server Integration Notes).
 
@@ -407,13 +412,13 @@ Other targets: `make bench`, `make mutants`, `make model`,
 
 ## Release
 
-Release 1.0 is not made: the top is not signed off on the mended load
-window (C8: slew and routing pending), and the design is not signed off on
-the slice views against flat timing (`view_timing`, open after three
-attempts). Both levels passed sign-off on C6's layout, on the RTL before
-562bf84 (Status). The slice's release run passes on C3, whose slice layout
-C6, C7 and C8 keep
+Release 1.0 is not made: the design is not signed off on the slice views
+against flat timing (`view_timing`, open after three attempts), and the
+top's release run (`--release`) has not been made on C9. Both levels pass
+sign-off on C9's layout (Status). The slice's release run passes on C3,
+whose slice layout C6 to C9 keep
 ([runs/rns_slice_release_c3.txt](runs/rns_slice_release_c3.txt)).
 `make handoff` on C6's databases built the 22 files of the hand-off set
 (HANDOFF PASS, sizes and hashes in
-[runs/c6_handoff_manifest.txt](runs/c6_handoff_manifest.txt)).
+[runs/c6_handoff_manifest.txt](runs/c6_handoff_manifest.txt)); it has not
+run on C9's.
