@@ -384,7 +384,7 @@ both levels, the slice flow through placement with its placed checks, the
 floorplan and scan check and the placed-fault case, early sign-off of the
 placed slice and of the top's synthesized netlist, and the project's own
 checks (slice scan shift, clamps, four-state power cycle and slice reset),
-each with its failing case. A run of commit bd768a0 from a clean clone with
+each with its failing case. A run of commit bf162b4 from a clean clone with
 an empty HOME passed in 667 s on this machine; the nine-chain top scan is
 left out there with a notice, since CI does not place the top.
 
